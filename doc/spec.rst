@@ -1,0 +1,324 @@
+Kava-RDE specification
+======================
+
+Kava-RDE reduces sign-compressed gradients inside the training-fabric switch.
+Senders compress each block of 32 gradient elements to 32 sign bits and one
+BF16 scale, and keep their own error-feedback residuals. The engine sums the
+blocks that up to 15 contributors send for the same slot and returns one
+re-encoded block for each completed slot. The switch has 16 engines, one per
+port group.
+
+The engine is one top level, ``rde_top``, which holds the spine, and one
+hardened partition, ``rde_slice``, placed four times. Everything runs on
+``core_clk`` at 909 ps (1.1 GHz) in ASAP7. The ports, handshakes and ordering
+rules are in the interface description. This document gives the function, the
+arithmetic, the pipeline, the memories, clocking, test, the floorplan and the
+budgets.
+
+Formats
+-------
+
+A block is 64 bits, ``{tag[15:0], scale[15:0], sign[31:0]}``. Sign bit i
+belongs to element i, and 1 means negative. The scale is BF16 (sign, 8-bit
+biased exponent, 7-bit fraction). A beat of the 128-bit streams carries two
+blocks, and the lower 64 bits come first in stream order.
+
+.. list-table:: Tag
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15
+     - kind: 0 gradient block, 1 configuration word
+   * - 14:11
+     - job (16 jobs)
+   * - 10
+     - reserved, carried unchanged into the result tag
+   * - 9:0
+     - slot (1024): slice = slot[1:0], local slot = slot[9:2], bank = slot[2]
+
+A configuration word has kind 1 and names its job in tag[14:11]. Tag bits
+10 to 0 are ignored. Its other fields lie in the lower 48 bits:
+
+.. list-table:: Configuration word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - mode: 0 majority vote, 1 scaled sum
+   * - 7:4
+     - expected contributor count, 1 to 15; 0 disables the job
+   * - 15:8
+     - accumulation exponent X, biased like a BF16 exponent
+   * - 16
+     - flush
+   * - others
+     - reserved, ignored
+
+Jobs and slots
+--------------
+
+The job table holds mode, expected count and exponent for each of the 16 jobs.
+After reset every job is disabled (expected count 0, mode 0, exponent 0). A
+configuration word writes its job's entry, and the entry applies to every block
+that follows the word in stream order, including the other block of the same
+beat. A block for a disabled job is dropped without a trace.
+
+A flush (a configuration word with bit 16 set) first writes its job's entry as
+above. Then every slot of the engine is emptied: every block ahead of the flush
+in stream order is processed and its result is sent normally, and every block
+behind it finds all slots empty. Blocks behind a flush wait while it runs.
+
+Each slot has 32 element sums ``S[i]`` (19-bit signed), 32 vote counts ``V[i]``
+(5-bit signed), an arrival count ``a`` (4 bits), an expected count ``x``
+(4 bits) and a scale sum ``Σ`` (22 bits). A slot with ``a`` = 0 is empty. A
+gradient block for slot s of an enabled job, with aligned scale A (see below),
+is applied as follows:
+
+- If the slot is empty, the block is its first contribution:
+  ``S[i] = ±A``, ``V[i] = ±1``, ``a = 1``, ``x`` = the block's job's expected
+  count, ``Σ = A``.
+- Otherwise ``S[i] = sat(S[i] ± A)``, ``V[i] = V[i] ± 1``, ``a = a + 1``,
+  ``Σ = Σ + A``, and ``x`` is kept.
+- The sign is minus where sign bit i of the block is 1.
+- When ``a`` then equals ``x``, the slot completes. The engine sends its result
+  and the slot becomes empty.
+
+``sat`` clamps to the range -262143 to 262143, which is ±(2^18 - 1), so every
+magnitude fits 18 bits. Vote counts never leave -15 to 15, because a slot
+completes at 15 arrivals at most. The scale sum never exceeds 15 (2^18 - 1),
+which fits 22 bits.
+
+Saturation makes the result depend on order, so the contributions to one slot
+are applied in ingress order. The stored expected count is the first
+contributor's. A later change of the job's expected count does not change an
+open slot.
+
+Senders use a slot for one job at a time and send it exactly its expected
+number of contributions. A slot that breaks this (a lost block, a job disabled
+while it has open slots) keeps its partial state until a flush or a reset, and
+its next user adds to it. A job's exponent or mode must change only while the
+job has no open slot, or together with a flush, because each block is aligned
+by its own job's exponent and the result is converted by the completing
+block's.
+
+Decoder
+-------
+
+The decoder turns the BF16 scale (exponent e, fraction m) into an 18-bit
+unsigned magnitude A, whose LSB weighs 2^(X - 127). The scale's sign bit is
+ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scale exponent e
+     - A
+   * - 0
+     - 0
+   * - 1 to 254
+     - min(floor((128 + m) 2^(e - X - 7)), 2^18 - 1)
+   * - 255
+     - 2^18 - 1
+
+The product is truncated toward zero. For a shift of 11 or more the value
+saturates, and for a shift of -8 or less it is 0.
+
+Encoder
+-------
+
+The completing block's mode selects the result, and its exponent X converts it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - sign bit i
+     - W
+   * - scaled sum (1)
+     - 1 where ``S[i]`` < 0
+     - the sum of the 32 magnitudes ``|S[i]|``
+   * - majority vote (0)
+     - 1 where ``V[i]`` < 0 (a tie is positive)
+     - 32 floor(Σ / a)
+
+The scale is the BF16 number W 2^(X - 132), with the fraction truncated:
+
+- W = 0 gives 0x0000.
+- Otherwise p is the position of the leading one of W and E = p + X - 5.
+- E of 0 or less gives 0x0000, and E of 255 or more gives 0x7F7F.
+- Otherwise the scale is ``{1'b0, E[7:0], F}``, where F holds the seven bits of
+  W below its leading one, padded with zeros on the right where p < 7.
+
+In sum mode the scale is thus the mean absolute element sum, and in vote mode
+the mean contributor scale. A single contributor whose scale decodes without
+truncation or saturation comes back unchanged. The result tag is the completing
+block's tag.
+
+Level boundary
+--------------
+
+The spine parses the ingress stream, looks up the job of each block, and
+steers it by slot[1:0] to slice 0 to 3, together with its job's mode, expected
+count and exponent. A flush reaches every slice as a flush marker. Each slice
+returns results to the spine, which packs them onto the egress stream.
+
+Both sides register every port of the boundary, so flow control uses credits
+and no ready signal crosses it. The spine holds one credit for each entry of a
+slice's input FIFO (4), and a slice holds one credit for each entry of its
+result buffer in the spine (4).
+
+.. list-table:: Boundary transfers
+   :header-rows: 1
+
+   * - transfer
+     - rule
+   * - block
+     - ``blk_valid`` is high for one cycle per block or flush marker, with
+       ``blk_data``, ``blk_mode``, ``blk_expected``, ``blk_exponent`` and
+       ``blk_flush``. It costs the spine one credit.
+   * - block credit
+     - ``blk_credit`` is high for one cycle per entry that leaves the slice's
+       input FIFO.
+   * - result
+     - ``res_valid`` is high for one cycle per result, with ``res_data``. It
+       costs the slice one credit.
+   * - result credit
+     - ``res_credit`` is high for one cycle per entry that leaves the spine's
+       result buffer.
+
+After reset the spine holds no block credits and each slice holds 4 result
+credits. A slice returns its 4 block credits, one a cycle, when its metadata
+clear ends.
+
+Slice pipeline
+--------------
+
+A slice holds 16 lanes (``LANES`` = 16). A slot's 32 elements lie in two rows
+of one bank, half 0 (elements 0 to 15) and half 1 (elements 16 to 31), so a
+block takes two row reads and two row writes. The schedule counts clock edges
+from the edge at which the slice's input register captures the block; an empty
+FIFO passes a block straight through.
+
+.. list-table:: Schedule
+   :header-rows: 1
+
+   * - edge
+     - action
+   * - 0
+     - block in the input register (ungated clock)
+   * - 1
+     - aligned scale and sign word registered, bank chosen
+   * - 2
+     - read half 0, read metadata
+   * - 3
+     - read half 1; half 0 sums registered; metadata update registered
+   * - 4
+     - write half 0; half 1 sums registered
+   * - 5
+     - write half 1, write metadata
+
+The read data passes the 19-bit saturating adder (and the 5-bit vote adder) and
+a forwarding mux into the write-back register in one cycle. The forwarding mux
+sits after the adders and selects the block's own addend alone for a first
+contribution, so rows need no clearing and the metadata compare is not in
+series with the add. The write-back register drives the SRAM write data
+directly and also feeds the encoder, so a completed slot is never read back.
+Every other SRAM input comes from a register next to the macro.
+
+Each bank runs read, read, write, write. The scheduler keeps a reservation of
+both banks and the metadata port for the next four edges and starts a block
+only when all of its edges are free. Blocks that alternate banks therefore
+start every two cycles, and a block for the same bank as its predecessor waits
+two cycles more. A block leaves the input FIFO only when the output queue has
+room for its result and for the result of every block already between the FIFO
+and the queue (8 entries).
+
+Both halves are written back 5 edges after the slice port captures the block,
+against a limit of 8.
+
+Memories
+--------
+
+.. list-table:: Memories per slice
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - contents
+   * - ``u_bank0_ram0`` to ``u_bank0_ram2``
+     - fakeram_256x128
+     - bank 0, slots with local slot[0] = 0
+   * - ``u_bank1_ram0`` to ``u_bank1_ram2``
+     - fakeram_256x128
+     - bank 1, slots with local slot[0] = 1
+   * - ``u_meta_ram``
+     - fakeram7_256x32
+     - metadata of the 256 local slots
+
+A bank row is addressed by ``{local slot[7:1], half}`` and holds 16 elements of
+24 bits in a 384-bit word R, whose bits 127:0 lie in macro 0, 255:128 in
+macro 1 and 383:256 in macro 2. The macros have no write mask, so a row is
+always written whole. Each 19-bit sum lies wholly in one macro:
+
+.. list-table:: Row bit map
+   :header-rows: 1
+
+   * - field
+     - bits of R
+   * - sum of element j, j = 0 to 5
+     - 19j + 18 : 19j
+   * - sum of element j, j = 6 to 10
+     - 128 + 19(j - 6) + 18 : 128 + 19(j - 6)
+   * - sum of element j, j = 11 to 15
+     - 256 + 19(j - 11) + 18 : 256 + 19(j - 11)
+   * - vote count of element j
+     - bits 5j + 4 : 5j of F = {R[383:351], R[255:223], R[127:114]}
+
+Vote counts 2 and 9 cross a macro boundary. The metadata word of local slot s
+is at address s and holds the arrival count in bits 3:0, the expected count in
+bits 7:4 and the scale sum in bits 29:8. Bits 31:30 are written as 0.
+
+Reset
+-----
+
+``core_rst_n`` is asynchronous and active low, and must stay low for at least
+16 cycles of ``core_clk``. A two-stage synchronizer in the spine samples it,
+and registers distribute the result as one synchronous reset per slice and one
+for the spine. Every other flop uses a synchronous reset, because the ASAP7
+scan flop has no asynchronous one. Sixteen cycles cover the synchronizer, the
+distribution and every pipeline stage, including those behind the root clock
+gates, whose enable is forced while reset is active.
+
+While reset is active, and after it until every slice has returned its
+credits, ``ing_ready`` and ``egr_valid`` are low. After reset each slice clears
+its metadata macro in 256 cycles, so ``ing_ready`` rises about 265 cycles after
+``core_rst_n`` rises, and at most 300. Blocks and results held at reset are
+lost, and every job is disabled.
+
+Latency and throughput
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - limit
+   * - slice port to write-back of both halves
+     - 5 cycles
+     - 8
+   * - last contributor at the ingress pins to its result at the egress pins
+     - 18 cycles
+     - 20
+   * - sustained blocks per 1000 cycles, slots in round-robin order
+     - 2000
+     - 1950
+
+End-to-end latency is counted from the edge at which the beat with the last
+contributor is accepted (``ing_valid`` and ``ing_ready`` high) to the first
+edge after which ``egr_valid`` is high with its result, with no other traffic.
+The plan is ingress 1, job lookup 1, steering 2, slice input 1, decode 1, read
+and add 2, write 2, encoder 4, output queue 1, egress arbiter and packer 2,
+egress register 1.
