@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed before any design work, against the requirements alone.
+Each finding below is a failing case worked through the plan, and the plan in
+the specification carries every fix. The last column names the test or run
+that covers the case now. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - With the root clock gate opened by traffic alone and synchronous resets
+       everywhere, a reset of an idle slice gave the gated flops no edge. The
+       metadata clear never started and queue pointers kept random values.
+     - serious
+     - The root gate enable is the OR of reset active, metadata clear running
+       and input, pipeline, encoder and output-queue occupancy, held in
+       ungated flops.
+     - Four-state reset simulation (``make reset4``); gate-level bench from
+       random starts (sign-off ``gatesim``); ``+test=reset`` asserts reset while
+       idle and in mid-traffic.
+   * - The metadata macro was read on even and written on odd edges only while
+       blocks started on the same parity. A block after a one-cycle gap read
+       metadata on the edge where its predecessor wrote it.
+     - serious
+     - The scheduler reserves both banks and the metadata port four edges
+       ahead and starts a block only when all of its edges are free.
+     - ``+test=gaps`` (random gaps of 0 to 3 cycles to one slice, both bank
+       orders); the slice's assertion that no SRAM is read and written on one
+       edge.
+   * - Ready signals registered on both sides of the level boundary reached the
+       sender a cycle late, so the next transfer landed on a full register.
+     - serious
+     - Credits on both boundary transfers, an input FIFO that covers the credit
+       round trip, and no ready across the boundary.
+     - ``+test=backpressure`` (same-bank bursts, ``egr_ready`` low for long
+       periods); the scoreboard counts every block and result once.
+   * - A slot left part-filled stayed open, and its next user added to stale
+       sums with the old expected count.
+     - serious
+     - A flush flag in the configuration word empties every slot in stream
+       order. The contract on slot use is in the specification.
+     - ``+test=config`` disables a job with open slots and reuses the slots
+       without and then with a flush.
+   * - A 175 by 95 um slice put half of its free area in three sparse channels
+       and packed the control column far past 100%.
+     - serious
+     - Macros in a row along the north edge, a control band under all three
+       channels, the encoder's per-element work in the channels, regions sized
+       at no more than 70% local density, 54% overall.
+     - Floorplan check (``make check-floorplan``); density and congestion
+       maps in the first placed run's record.
+   * - The first-contribution select came from the metadata macro and went in
+       series with the 19-bit add, about 120 ps short at SS.
+     - serious
+     - The forwarding mux sits after the adders, so the select is not in
+       series with the add.
+     - Placed timing at SS with OCV, path named in the first placed run's
+       record.
+   * - Results of blocks already past the input FIFO could find the output
+       queue full under egress back-pressure.
+     - moderate
+     - A block leaves the FIFO only when the 8-entry output queue has room for
+       it and for every block in flight.
+     - ``+test=backpressure`` with ``egr_ready`` low for 30 cycles and more and
+       expected count 1.
+   * - With the default row halo, 15 um channels had rows too short for taps.
+     - moderate
+     - Channels of at least 15 um with a 0.5 um row halo, or taps placed in
+       every row by the floorplan script.
+     - ``signoff run --early`` tap rule on the placed slice in CI.
+   * - A 50 ps slice window, SRAMs 40 ps early and a 25 ps spine offset add to
+       115 ps, and means do not bound a spread.
+     - moderate
+     - Absolute windows at every corner: 60 ps per slice with SRAM pins,
+       slices aligned within 10 ps, spine inside their window.
+     - Flat insertion and skew report per slice and per SRAM group at both
+       corners (``make flat-timing``).
+   * - At about 1.8 W/mm2 with 50 um bumps the top's grid alone could drop
+       more than the 1.5% it was given.
+     - moderate
+     - 0.5% in the slice and 2.0% at the top; each rail's bumps on a 50 um
+       pitch, modelled as points on the M9 straps under each pad.
+     - Sign-off ``ir`` at both levels.
+   * - A job's exponent changed while a slot was open mixed two LSB weights in
+       one sum.
+     - moderate
+     - Each block is aligned by its own exponent and the result converted by
+       the completing block's; exponent or mode change only on an empty job or
+       with a flush.
+     - ``+test=config`` (exponent change on a quiet job, and with a flush).
+   * - Sixteen 24-bit elements do not split into three 128-bit macros as whole
+       elements.
+     - minor
+     - Each 19-bit sum lies in one macro and two vote counts cross a boundary,
+       by the bit map in the specification.
+     - ``+test=saturate`` drives every element to saturation both ways.
+   * - A configuration word in the lower half of a beat came too late for the
+       block in the upper half.
+     - minor
+     - A configuration word applies to the other block of its own beat; the
+       lookup forwards it.
+     - ``+test=config`` (word and block in one beat, both orders).
+   * - At 8 lanes the second pass over a row had no read data left, because
+       the SRAM drives X once its enable is low.
+     - minor
+     - A hold register per bank at 8 lanes.
+     - Not applicable: the slice is built with 16 lanes, which read each row
+       once.
+
+The review also recomputed the write-back latency (5 cycles against 8), the
+end-to-end latency (18 against 20), the throughput on the round-robin workload,
+the pin pitch on the slice and spine edges, the insertion budget (about 450 ps
+against 595 at SS), the root gate enable's slack, the SRAM input hold at FF and
+the hold-buffer share at the slice crossings. Those were estimates. The
+measured figures are in the README and under runs/.
