@@ -82,9 +82,12 @@ beat waiting. Each present block of a beat is a gradient block or a
 configuration word, and the lower one (bits 63:0) comes first. A beat with
 ``ing_keep`` = 0 transfers and carries nothing.
 
-``ing_ready`` is low while ``core_rst_n`` is low and until the engine has
-finished its clear after reset (at most 300 cycles). A beat offered in the first
-cycle after reset ends is not taken before ``ing_ready`` rises.
+``core_rst_n`` is synchronized before it acts, so ``ing_ready`` falls within 5
+cycles after ``core_rst_n`` falls. It then stays low while ``core_rst_n`` is low
+and until the engine has finished its clear after reset (at most 300 cycles). A
+beat taken in those first cycles is lost with the rest of the engine's state. A
+beat offered in the first cycle after reset ends is not taken before
+``ing_ready`` rises.
 
 Egress
 ------
@@ -94,8 +97,9 @@ high. While ``egr_valid`` is high and ``egr_ready`` low, the beat stays
 unchanged. A beat carries one or two results. One result is always in the
 lower half, so ``egr_keep`` is 01 or 11, and an absent upper half is 0. The
 engine does not wait for a second result to fill a beat. While ``egr_valid``
-is low, ``egr_keep`` and ``egr_data`` are 0. ``egr_valid`` is low while
-``core_rst_n`` is low and until the clear after reset ends.
+is low, ``egr_keep`` and ``egr_data`` are 0. ``egr_valid`` falls within 5
+cycles after ``core_rst_n`` falls, as ``ing_ready`` does, and stays low until
+the clear after reset ends.
 
 The switch core may hold ``egr_ready`` low for any time. Results then back up
 through the engine to the ingress, and ``ing_ready`` falls; no block or result

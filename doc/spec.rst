@@ -217,7 +217,15 @@ FIFO passes a block straight through.
    * - 4
      - write half 0; half 1 sums registered
    * - 5
-     - write half 1, write metadata
+     - write half 1, write metadata; encoder reduces half 1
+   * - 6
+     - sum of the 32 magnitudes and the result sign word registered
+   * - 7, 8
+     - division of the scale sum finishes; W chosen by mode
+   * - 9
+     - BF16 conversion, result register
+   * - 10
+     - ``res_valid`` and ``res_data`` registered toward the spine
 
 The read data passes the 19-bit saturating adder (and the 5-bit vote adder) and
 a forwarding mux into the write-back register in one cycle. The forwarding mux
@@ -291,8 +299,9 @@ scan flop has no asynchronous one. Sixteen cycles cover the synchronizer, the
 distribution and every pipeline stage, including those behind the root clock
 gates, whose enable is forced while reset is active.
 
-While reset is active, and after it until every slice has returned its
-credits, ``ing_ready`` and ``egr_valid`` are low. After reset each slice clears
+Once the synchronized reset acts, within 5 cycles after ``core_rst_n``
+falls, ``ing_ready`` and ``egr_valid`` are low, and they stay low after reset
+until every slice has returned its credits. After reset each slice clears
 its metadata macro in 256 cycles, so ``ing_ready`` rises about 265 cycles after
 ``core_rst_n`` rises, and at most 300. Blocks and results held at reset are
 lost, and every job is disabled.
@@ -310,7 +319,7 @@ Latency and throughput
      - 5 cycles
      - 8
    * - last contributor at the ingress pins to its result at the egress pins
-     - 18 cycles
+     - 17 cycles
      - 20
    * - sustained blocks per 1000 cycles, slots in round-robin order
      - 2000
@@ -319,6 +328,28 @@ Latency and throughput
 End-to-end latency is counted from the edge at which the beat with the last
 contributor is accepted (``ing_valid`` and ``ing_ready`` high) to the first
 edge after which ``egr_valid`` is high with its result, with no other traffic.
-The plan is ingress 1, job lookup 1, steering 2, slice input 1, decode 1, read
-and add 2, write 2, encoder 4, output queue 1, egress arbiter and packer 2,
-egress register 1.
+
+.. list-table:: End-to-end schedule
+   :header-rows: 1
+
+   * - edge
+     - action
+   * - 0
+     - beat accepted into the ingress register
+   * - 1
+     - job lookup registered, configuration forwarded within the beat
+   * - 2
+     - block written into its slice's steering queue
+   * - 3
+     - block sent on ``blk_*`` against a credit
+   * - 4 to 14
+     - slice edges 0 to 10: decode, read and add, write-back, encoder
+       (edges 4 to 9 of the slice), result register, ``res_valid``
+   * - 15
+     - result captured in the spine
+   * - 16
+     - round-robin arbiter and packer
+   * - 17
+     - egress register drives ``egr_*``
+
+This gives 17 cycles against the limit of 20.

@@ -126,6 +126,8 @@ module rde_tb;
   longint window_start = -1;
   longint window_end = -1;
   int     window_blocks = 0;
+  real    window_start_ns = 0.0;
+  real    window_end_ns = 0.0;
   bit     full_rate_window = 1'b0;
 
   function automatic void end_run();
@@ -210,7 +212,11 @@ module rde_tb;
       if (!ing_keep[half]) continue;
       word = ing_data[64*half +: 64];
       blocks_accepted++;
-      if (!is_config(word) && in_window()) window_blocks++;
+      if (!is_config(word) && in_window()) begin
+        if (window_blocks == 0) window_start_ns = $realtime;
+        window_blocks++;
+        window_end_ns = $realtime;
+      end
       if (model.apply(word, result))
         expected_queue[slice_of(result)].push_back('{result: result, accept_cycle: cycle, seen: 1'b0});
     end
@@ -545,6 +551,8 @@ module rde_tb;
     drain();
     $display("FIGURE blocks_per_kcycle %0d", window_blocks * 1000 / int'(window_end - window_start));
     $display("FIGURE lanes 16");
+    $display("FIGURE workload_start_ns %0d", $rtoi(window_start_ns));
+    $display("FIGURE workload_end_ns %0d", $rtoi(window_end_ns));
   endtask
 
   task automatic test_latency();

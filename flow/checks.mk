@@ -1,0 +1,73 @@
+# OWN CHECKS
+# What signoff does not measure. None of these targets builds the design:
+# each reads what the flow has left and fails when that is missing.
+
+BUILD ?= build
+OPENROAD ?= openroad -no_init -no_splash -exit
+CHECKS_BUILD := $(BUILD)/checks
+
+SLICE_BUILD ?= $(BUILD)/rde_slice
+TOP_BUILD ?= $(BUILD)/rde_top
+SLICE_SYNTH ?= $(SLICE_BUILD)/synth.v
+TOP_SYNTH ?= $(TOP_BUILD)/synth.v
+SLICE_PLACED_ODB ?= $(SLICE_BUILD)/place.odb
+TOP_PLACED_ODB ?= $(TOP_BUILD)/place.odb
+SLICE_FINAL_ODB ?= $(SLICE_BUILD)/final.odb
+TOP_FINAL_ODB ?= $(TOP_BUILD)/final.odb
+SLICE_FINAL_NETLIST ?= $(SLICE_BUILD)/final.v
+TOP_FINAL_NETLIST ?= $(TOP_BUILD)/final.v
+
+# The highest signal layer as each level's routing stages are given it.
+routing_top = $(lastword $(subst =, ,$(shell grep -ho 'TOP_ROUTING_LAYER *:\?= *M[0-9]*' $(1) 2>/dev/null | tr -d ' :')))
+SLICE_SIGNAL_TOP ?= $(call routing_top,flow/slice.mk)
+TOP_SIGNAL_TOP ?= $(call routing_top,flow/top.mk)
+
+# Set to "required" to fail when a netlist is missing, as CI does.
+RESET4_NETLISTS ?=
+CHECK_FLOORPLAN_LEVELS ?= slice top
+
+VT_LIMIT_PCT := 32
+HOLD_LIMIT_PCT := 10
+
+.PHONY: reset4 wb-latency scan-shift vt-share hold-share idle-power check-floorplan
+
+reset4:
+	scripts/reset4.sh $(CHECKS_BUILD)/reset4 $(TOP_SYNTH) $(SLICE_SYNTH) $(RESET4_NETLISTS)
+
+wb-latency:
+	scripts/wb_latency.sh $(CHECKS_BUILD)/wb_latency
+
+scan-shift:
+	scripts/scan_shift.sh $(CHECKS_BUILD)/scan \
+	  $(SLICE_FINAL_ODB) $(SLICE_FINAL_NETLIST) $(TOP_FINAL_ODB) $(TOP_FINAL_NETLIST)
+
+vt-share:
+	@status=0; \
+	for level in rde_slice:$(SLICE_FINAL_ODB) rde_top:$(TOP_FINAL_ODB); do \
+	  SHARE=slvt LEVEL=$${level%%:*} ODB=$${level#*:} LIMIT_PCT=$(VT_LIMIT_PCT) \
+	    $(OPENROAD) scripts/cell_share.tcl || status=1; \
+	done; exit $$status
+
+hold-share:
+	@status=0; \
+	for level in rde_slice:$(SLICE_FINAL_ODB) rde_top:$(TOP_FINAL_ODB); do \
+	  SHARE=hold LEVEL=$${level%%:*} ODB=$${level#*:} LIMIT_PCT=$(HOLD_LIMIT_PCT) \
+	    $(OPENROAD) scripts/cell_share.tcl || status=1; \
+	done; exit $$status
+
+idle-power:
+	scripts/idle_power.py --top signoff/rde_top.toml --slice signoff/rde_slice.toml
+
+check-floorplan:
+	@status=0; \
+	for level in $(CHECK_FLOORPLAN_LEVELS); do \
+	  case $$level in \
+	    slice) odb=$(SLICE_PLACED_ODB); layer=$(SLICE_SIGNAL_TOP) ;; \
+	    top) odb=$(TOP_PLACED_ODB); layer=$(TOP_SIGNAL_TOP) ;; \
+	  esac; \
+	  LEVEL=$$level ODB=$$odb SIGNAL_TOP_LAYER=$$layer \
+	    $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	done; exit $$status
+
+print-%:
+	@echo $($*)
