@@ -68,8 +68,12 @@ module rde_egress (
   end
 
   // A slice drives res_data to zero between results, so the data flops load every cycle.
+  // The scale's sign bit (bit 47) of a result is always 0, and the slice ties it off, so
+  // it is not captured.
   always_ff @(posedge core_clk) begin
-    capture_data <= res_data;
+    for (int slice = 0; slice < 4; slice++) begin
+      capture_data[slice] <= {res_data[slice][63:48], 1'b0, res_data[slice][46:0]};
+    end
   end
 
   // RESULT BUFFERS
