@@ -1,0 +1,88 @@
+SLICE := rde_slice
+SLICE_DIR := $(BUILD)/$(SLICE)
+SLICE_RTL := $(call design_files,designs/$(SLICE).json)
+SLICE_SDC := constraints/$(SLICE)_func.sdc
+
+SLICE_SYNTH := $(SLICE_DIR)/synth.v
+SLICE_PLACED_ODB := $(SLICE_DIR)/place.odb
+SLICE_FINAL_ODB := $(SLICE_DIR)/final.odb
+SLICE_FINAL_NETLIST := $(SLICE_DIR)/final.v
+SLICE_GDS := $(SLICE_DIR)/final.gds
+
+SLICE_VIEWS := $(SLICE_DIR)/views
+SLICE_LEF := $(SLICE_VIEWS)/$(SLICE).lef
+SLICE_LIB_SS := $(SLICE_VIEWS)/$(SLICE)_ss.lib
+SLICE_LIB_TT := $(SLICE_VIEWS)/$(SLICE)_tt.lib
+SLICE_LIB_FF := $(SLICE_VIEWS)/$(SLICE)_ff.lib
+export SLICE_LEF SLICE_LIB_SS SLICE_LIB_TT SLICE_LIB_FF SLICE_GDS
+
+# Settings that every OpenROAD stage of the slice sees.
+SLICE_ENV := DESIGN=$(SLICE) FLOW_DIR=flow REPORT_DIR=$(SLICE_DIR)/reports SDC=$(SLICE_SDC) \
+  SCAN_EN_FREE=1 SCAN_CHAINS=8
+SLICE_STAMP := $(SLICE_ENV) $(THREADS) $(DONT_USE_CELLS) $(LIBS_SLOW) $(LIBS_FAST)
+
+.PHONY: slice slice-synth slice-place slice-route slice-views
+slice: $(SLICE_GDS) $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF)
+slice-synth: $(SLICE_SYNTH)
+slice-place: $(SLICE_PLACED_ODB)
+slice-route: $(SLICE_DIR)/route.odb
+slice-views: $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF)
+
+# SYNTHESIS
+$(SLICE_DIR)/synth.inputs: FORCE
+	$(call stamp,$(SLICE_RTL) flow/synth.tcl,$(SLICE_RTL) $(SYNTH_LIBS) $(FLOP_LIB) $(DONT_USE_CELLS))
+
+$(SLICE_SYNTH): $(SLICE_DIR)/synth.inputs
+	@mkdir -p $(SLICE_DIR)/logs
+	DESIGN=$(SLICE) VERILOG_FILES="$(SLICE_RTL)" OUT_DIR=$(SLICE_DIR) \
+	  $(YOSYS) -l $(SLICE_DIR)/logs/synth.log -c flow/synth.tcl > /dev/null
+	@tail -3 $(SLICE_DIR)/synth_stat.txt
+
+# PHYSICAL STAGES
+# $(1) stage, $(2) script, $(3) input, $(4) other inputs, $(5) stage settings
+define slice_stage
+$(SLICE_DIR)/$(1).inputs: $(3) FORCE
+	$$(call stamp,$(2) $(3) $(4) flow/open.tcl,$(SLICE_STAMP) $(5))
+
+$(SLICE_DIR)/$(1).odb: $(SLICE_DIR)/$(1).inputs
+	@mkdir -p $(SLICE_DIR)/logs
+	$(SLICE_ENV) $(5) IN=$(3) OUT=$$@ $(OPENROAD) $(2) > $(SLICE_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/logs/$(1).log; exit 1; }
+	@grep -h "^setup\|^hold\|^cells" $(SLICE_DIR)/reports/$(1).figures 2>/dev/null || true
+endef
+
+$(eval $(call slice_stage,floorplan,flow/slice_floorplan.tcl,$(SLICE_SYNTH)))
+$(eval $(call slice_stage,pdn,flow/slice_pdn.tcl,$(SLICE_DIR)/floorplan.odb))
+$(eval $(call slice_stage,scan,flow/scan_swap.tcl,$(SLICE_DIR)/pdn.odb))
+$(eval $(call slice_stage,global_place,flow/place.tcl,$(SLICE_DIR)/scan.odb,$(SLICE_SDC),PLACE_DENSITY=0.62))
+$(eval $(call slice_stage,stitch,flow/scan_stitch.tcl,$(SLICE_DIR)/global_place.odb))
+$(eval $(call slice_stage,place,flow/place_repair.tcl,$(SLICE_DIR)/stitch.odb,$(SLICE_SDC)))
+$(eval $(call slice_stage,cts,flow/cts.tcl,$(SLICE_DIR)/place.odb,$(SLICE_SDC),HOLD_MARGIN=15))
+$(eval $(call slice_stage,grt,flow/global_route.tcl,$(SLICE_DIR)/cts.odb,$(SLICE_SDC),TOP_ROUTING_LAYER=M6 HOLD_MARGIN=15))
+$(eval $(call slice_stage,route,flow/detail_route.tcl,$(SLICE_DIR)/grt.odb,,TOP_ROUTING_LAYER=M6))
+$(eval $(call slice_stage,final,flow/finish.tcl,$(SLICE_DIR)/route.odb,$(SLICE_SDC)))
+
+$(SLICE_FINAL_NETLIST): $(SLICE_FINAL_ODB)
+
+# GDS
+$(SLICE_DIR)/gds.inputs: $(SLICE_FINAL_ODB) FORCE
+	$(call stamp,$(SLICE_FINAL_ODB) flow/stream_gds.py,$(CELL_GDS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
+
+$(SLICE_GDS): $(SLICE_DIR)/gds.inputs
+	DESIGN=$(SLICE) DEF=$(SLICE_DIR)/final.def OUT=$@ \
+	  klayout -b -zz -r flow/stream_gds.py > $(SLICE_DIR)/logs/gds.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/logs/gds.log; exit 1; }
+
+# VIEWS
+# One OpenROAD session for each corner, so that no view takes another
+# corner's clock-to-output.
+$(SLICE_DIR)/views.inputs: $(SLICE_FINAL_ODB) FORCE
+	$(call stamp,$(SLICE_FINAL_ODB) $(SLICE_SDC) flow/slice_views.tcl,$(SLICE_STAMP) $(LIBS_TYPICAL))
+
+$(SLICE_VIEWS)/$(SLICE)_%.lib: $(SLICE_DIR)/views.inputs
+	@mkdir -p $(SLICE_VIEWS)
+	$(SLICE_ENV) IN=$(SLICE_FINAL_ODB) CORNER=$* OUT=$@ \
+	  $(OPENROAD) flow/slice_views.tcl > $(SLICE_DIR)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/logs/views_$*.log; exit 1; }
+
+$(SLICE_LEF): $(SLICE_LIB_TT)

@@ -1,0 +1,41 @@
+set ::no_timing 1
+source $::env(FLOW_DIR)/open.tcl
+set corner $::env(CORNER)
+set view_dir [file dirname $::env(OUT)]
+set final [file rootname $::env(IN)]
+
+# LIBRARIES
+# One corner per session: with several loaded, every view would take the
+# slow corner's clock-to-output.
+set libraries [dict get {ss LIBS_SLOW tt LIBS_TYPICAL ff LIBS_FAST} $corner]
+foreach lib $::env($libraries) {
+  read_liberty $lib
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $final.spef
+
+# CONSTRAINTS
+# write_timing_model counts the input driver into every arc, so the views
+# are written from a copy of the SDC without set_driving_cell. The source
+# latency is left to the top, which times the slice where it stands.
+set sdc_copy $view_dir/$::env(DESIGN)_views_$corner.sdc
+set input [open $::env(SDC)]
+set output [open $sdc_copy w]
+foreach line [split [read $input] "\n"] {
+  if {![string match "set_driving_cell*" [string trim $line]]} {
+    puts $output $line
+  }
+}
+close $input
+close $output
+set ::clock_tree_built 1
+source $sdc_copy
+set_clock_latency -source 0 [all_clocks]
+
+# VIEWS
+write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $::env(OUT)
+if {$corner eq "tt"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN).lef
+  file copy -force $final.v $view_dir/$::env(DESIGN).v
+  file copy -force $final.spef $view_dir/$::env(DESIGN).spef
+}

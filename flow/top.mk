@@ -1,0 +1,114 @@
+TOP := rde_top
+TOP_DIR := $(BUILD)/$(TOP)
+TOP_RTL := $(call design_files,design.json)
+TOP_SDC := constraints/$(TOP)_func.sdc
+TOP_ROUTING_LAYER := M7
+
+TOP_SYNTH := $(TOP_DIR)/synth.v
+TOP_FINAL_ODB := $(TOP_DIR)/final.odb
+TOP_FINAL_NETLIST := $(TOP_DIR)/final.v
+TOP_GDS := $(TOP_DIR)/final.gds
+TOP_SLICE_VIEWS := $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF)
+
+# Settings that every OpenROAD stage of the top sees. The slice is one more
+# macro, and its views join the platform's at each corner.
+TOP_ENV := DESIGN=$(TOP) FLOW_DIR=flow REPORT_DIR=$(TOP_DIR)/reports SDC=$(TOP_SDC) \
+  SCAN_EN_FREE=1 SCAN_CHAINS=8 TOP_ROUTING_LAYER=$(TOP_ROUTING_LAYER) \
+  MACRO_LEFS="$(MACRO_LEFS) $(SLICE_LEF)" \
+  LIBS_SLOW="$(LIBS_SLOW) $(SLICE_LIB_SS)" LIBS_FAST="$(LIBS_FAST) $(SLICE_LIB_FF)"
+TOP_STAMP := $(TOP_ENV) $(THREADS) $(DONT_USE_CELLS)
+
+# CLOCK
+# The spine's registers are balanced to the slices' registers, which the
+# slice's own tree reaches this long after its clock pin (budget at SS).
+# Views written before the slice has a tree carry no insertion: give 0 then.
+SLICE_INSERTION_PS ?= 300
+
+# SCAN
+# The reset synchronizer stays out of the chains. Each chain leaves the spine
+# through a lock-up latch into slice 0, runs through slices 0 to 3 in turn and
+# reaches its scan_out through an AND with scan_en.
+TOP_SCAN := SCAN_EXCLUDE="u_reset.u_sync.*" SCAN_BLOCKS="u_slice0 u_slice1 u_slice2 u_slice3" \
+  SCAN_BLOCK_CLOCK=core_clk SCAN_LOCKUP_CELL=DLLx1_ASAP7_75t_R SCAN_OUT_GATE_CELL=AND2x2_ASAP7_75t_R
+
+.PHONY: top top-synth top-floorplan top-place top-cts top-route flat-timing
+top: $(TOP_GDS) $(TOP_FINAL_NETLIST)
+top-synth: $(TOP_SYNTH)
+top-floorplan: $(TOP_DIR)/pdn.odb
+top-place: $(TOP_DIR)/place.odb
+top-cts: $(TOP_DIR)/cts.odb
+top-route: $(TOP_DIR)/route.odb
+
+# SYNTHESIS
+$(TOP_DIR)/synth.inputs: FORCE
+	$(call stamp,$(TOP_RTL) flow/synth.tcl,$(TOP_RTL) $(SYNTH_LIBS) $(FLOP_LIB) $(DONT_USE_CELLS) $(CLOCK_PERIOD_PS))
+
+$(TOP_SYNTH): $(TOP_DIR)/synth.inputs
+	@mkdir -p $(TOP_DIR)/logs
+	DESIGN=$(TOP) VERILOG_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=$(SLICE) OUT_DIR=$(TOP_DIR) \
+	  $(YOSYS) -l $(TOP_DIR)/logs/synth.log -c flow/synth.tcl > /dev/null
+	@tail -3 $(TOP_DIR)/synth_stat.txt
+
+# PHYSICAL STAGES
+# $(1) stage, $(2) script, $(3) input, $(4) other inputs, $(5) stage settings
+define top_stage
+$(TOP_DIR)/$(1).inputs: $(3) FORCE
+	$$(call stamp,$(2) $(3) $(4) flow/open.tcl,$(TOP_STAMP) $(5))
+
+$(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).inputs
+	@mkdir -p $(TOP_DIR)/logs
+	@echo "top $(1): $(2) on $(3)"
+	@$(TOP_ENV) $(5) IN=$(3) OUT=$$@ $(OPENROAD) $(2) > $(TOP_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/$(1).log; exit 1; }
+	@grep -h "^setup\|^hold\|^cells" $(TOP_DIR)/reports/$(1).figures 2>/dev/null || true
+endef
+
+$(eval $(call top_stage,floorplan,flow/top_floorplan.tcl,$(TOP_SYNTH),$(SLICE_LEF)))
+$(eval $(call top_stage,pdn,flow/top_pdn.tcl,$(TOP_DIR)/floorplan.odb))
+$(eval $(call top_stage,scan,flow/scan_swap.tcl,$(TOP_DIR)/pdn.odb,,$(TOP_SCAN)))
+$(eval $(call top_stage,global_place,flow/place.tcl,$(TOP_DIR)/scan.odb,$(TOP_SDC) $(TOP_SLICE_VIEWS),PLACE_DENSITY=0.60))
+$(eval $(call top_stage,stitch,flow/scan_stitch.tcl,$(TOP_DIR)/global_place.odb,,$(TOP_SCAN)))
+$(eval $(call top_stage,place,flow/place_repair.tcl,$(TOP_DIR)/stitch.odb,$(TOP_SDC) $(TOP_SLICE_VIEWS)))
+$(eval $(call top_stage,cts,flow/top_cts.tcl,$(TOP_DIR)/place.odb,$(TOP_SDC) $(TOP_SLICE_VIEWS),HOLD_MARGIN=15 SLICE_INSERTION_PS=$(SLICE_INSERTION_PS)))
+$(eval $(call top_stage,grt,flow/global_route.tcl,$(TOP_DIR)/cts.odb,$(TOP_SDC) $(TOP_SLICE_VIEWS),HOLD_MARGIN=15))
+$(eval $(call top_stage,route,flow/detail_route.tcl,$(TOP_DIR)/grt.odb))
+$(eval $(call top_stage,final,flow/finish.tcl,$(TOP_DIR)/route.odb,$(TOP_SDC) $(TOP_SLICE_VIEWS)))
+
+$(TOP_FINAL_NETLIST): $(TOP_FINAL_ODB)
+
+# GDS
+# The slices' own GDS is merged with the cells'.
+$(TOP_DIR)/gds.inputs: $(TOP_FINAL_ODB) FORCE
+	$(call stamp,$(TOP_FINAL_ODB) $(SLICE_GDS) flow/stream_gds.py,$(CELL_GDS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLICE_LEF))
+
+$(TOP_GDS): $(TOP_DIR)/gds.inputs
+	@DESIGN=$(TOP) DEF=$(TOP_DIR)/final.def OUT=$@ MACRO_LEFS="$(MACRO_LEFS) $(SLICE_LEF)" CELL_GDS="$(CELL_GDS) $(SLICE_GDS)" \
+	  klayout -b -zz -r flow/stream_gds.py > $(TOP_DIR)/logs/gds.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
+
+# BUMP SOURCES
+# Writes the pads' source points into the sign-off configuration. Run it after
+# any change of the outline or grid, and commit the file.
+.PHONY: top-bumps
+top-bumps: $(TOP_DIR)/pdn.odb
+	ODB=$< TOML=signoff/rde_top.toml $(OPENROAD) scripts/bump_sources.tcl
+
+# FLAT TIMING
+# Both levels' final netlists and parasitics in one sta session for each
+# corner, which the sign-off of either level does not do.
+FLAT_DIR := $(BUILD)/flat_timing
+SLICE_SPEF := $(SLICE_DIR)/final.spef
+TOP_SPEF := $(TOP_DIR)/final.spef
+
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	for corner in ss ff; do \
+	  libs="$(LIBS_SLOW)"; [ $$corner = ff ] && libs="$(LIBS_FAST)"; \
+	  CORNER=$$corner LIBS="$$libs" OUT_DIR=$(FLAT_DIR) SDC=$(TOP_SDC) \
+	    SLICE_NETLIST=$(SLICE_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST) \
+	    SLICE_SPEF=$(SLICE_SPEF) TOP_SPEF=$(TOP_SPEF) \
+	    sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
+	    > $(FLAT_DIR)/flat_$$corner.log 2>&1 || status=1; \
+	  grep -A40 "^corner" $(FLAT_DIR)/flat_$$corner.log || tail -5 $(FLAT_DIR)/flat_$$corner.log; \
+	done; exit $$status

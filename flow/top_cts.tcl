@@ -1,0 +1,303 @@
+source $::env(FLOW_DIR)/open.tcl
+source $::env(SDC)
+set block [ord::get_db_block]
+set_wire_rc -clock -layer M5
+
+proc center {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc add_buffer {name master_name location input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output_net [odb::dbNet_create $block ${name}_y]
+  $output_net setSigType CLOCK
+  [$inst findITerm Y] connect $output_net
+  return $output_net
+}
+
+proc is_register {inst} {
+  return [regexp {^(SDFH|DFFHQN|DLL)} [[$inst getMaster] getName]]
+}
+
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+}
+
+# GEOMETRY
+set clock_net [[$block findBTerm core_clk] getNet]
+lassign [center [$block findBTerm core_clk]] port_x port_y
+set die [$block getDieArea]
+set middle_x $port_x
+set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+foreach name $slices {
+  set pin [[$block findInst $name] findITerm core_clk]
+  dict set slice_pin $name $pin
+  dict set slice_xy $name [center $pin]
+}
+
+# SLICE BOUNDARY REGISTERS
+# Ungated spine registers that drive or capture a pin of slice k, through repeaters at most. They are clocked
+# from the branch that feeds slice k, so that the paths across the boundary share the trunk and the H.
+proc boundary_registers {slice clock_net} {
+  set found {}
+  foreach iterm [$slice getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[string match "scan_*" [[$iterm getMTerm] getName]] || [[$iterm getMTerm] getName] eq "core_clk"} continue
+    set pending [list $net]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {$inst eq $slice} continue
+        if {[$iterm isInputSignal] && [$other isOutputSignal]} {
+          if {[is_repeater $inst]} {
+            lappend pending [[$inst findITerm A] getNet]
+          } elseif {[is_register $inst]} {
+            lappend found $inst
+          }
+        } elseif {[$iterm isOutputSignal] && [$other isInputSignal]} {
+          if {[is_repeater $inst]} {
+            lappend pending [[$inst findITerm Y] getNet]
+          } elseif {[is_register $inst] && [[$other getMTerm] getName] eq "D"} {
+            lappend found $inst
+          }
+        }
+      }
+    }
+  }
+  set ungated {}
+  foreach inst [lsort -unique $found] {
+    if {[[$inst findITerm CLK] getNet] eq $clock_net} {
+      lappend ungated $inst
+    }
+  }
+  return $ungated
+}
+
+foreach name $slices {
+  dict set boundary $name [boundary_registers [$block findInst $name] $clock_net]
+  puts "cts: $name has [llength [dict get $boundary $name]] ungated boundary registers"
+}
+
+# Every other sink of the port net moves to the spine tap.
+set spine_sinks {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$inst getName] in $slices} continue
+  set on_boundary 0
+  dict for {name registers} $boundary {
+    if {$inst in $registers} {
+      set on_boundary 1
+    }
+  }
+  if {!$on_boundary} {
+    lappend spine_sinks $iterm
+  }
+}
+
+foreach iterm [$clock_net getITerms] {
+  $iterm disconnect
+}
+
+# TRUNK AND H
+# The trunk runs from the port at the middle of the south edge to the die's centre. There the H splits north
+# and south to the heights of the slice clock pins, and east and west to the pins themselves, so all four
+# branches have the same length. BUFx16f drives the long trunk and bar, BUFx12f the short arms.
+set trunk_net [add_buffer clk_trunk BUFx16f_ASAP7_75t_L [list $port_x [expr {$port_y + 1500}]] $clock_net]
+set bar_net [add_buffer clk_h_center BUFx16f_ASAP7_75t_L [list $middle_x $middle_y] $trunk_net]
+
+set north_y [lindex [dict get $slice_xy u_slice0] 1]
+set south_y [lindex [dict get $slice_xy u_slice2] 1]
+set north_net [add_buffer clk_h_north BUFx12f_ASAP7_75t_L [list $middle_x $north_y] $bar_net]
+set south_net [add_buffer clk_h_south BUFx12f_ASAP7_75t_L [list $middle_x $south_y] $bar_net]
+
+# BRANCHES
+# Each branch buffer stands 2 um inside the spine from its slice's pin and drives the pin alone. A second
+# buffer on the same arm takes the boundary registers, whose tree is built below, so that delay added ahead
+# of the pin leaves them in place.
+set tap_nets {}
+foreach name $slices arm_net [list $north_net $north_net $south_net $south_net] {
+  lassign [dict get $slice_xy $name] pin_x pin_y
+  set inward [expr {$pin_x < $middle_x ? 2000 : -2000}]
+  set index [string index $name end]
+  set branch_net [add_buffer clk_branch$index BUFx12f_ASAP7_75t_L [list [expr {$pin_x + $inward}] $pin_y] $arm_net]
+  [dict get $slice_pin $name] connect $branch_net
+  set edge_net [add_buffer clk_edge$index BUFx4_ASAP7_75t_L [list [expr {$pin_x + 2 * $inward}] $pin_y] $arm_net]
+  foreach inst [dict get $boundary $name] {
+    [$inst findITerm CLK] connect $edge_net
+  }
+  dict set groups $edge_net [dict get $boundary $name]
+  lappend tap_nets [$edge_net getName]
+}
+
+# SPINE TAP
+# The rest of the spine, clock gates included, hangs from the centre of the H.
+set spine_net [add_buffer clk_spine BUFx12f_ASAP7_75t_L [list $middle_x [expr {$middle_y + 1000}]] $bar_net]
+foreach iterm $spine_sinks {
+  $iterm connect $spine_net
+}
+lappend tap_nets [$spine_net getName]
+
+# The gated nets need their own trees, since the builder only works on the nets that it is given.
+foreach iterm $spine_sinks {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tap_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+puts "cts: trees for $tap_nets"
+
+# TREES
+clock_tree_synthesis -clk_nets $tap_nets \
+  -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+
+set ::clock_tree_built 1
+source $::env(SDC)
+estimate_parasitics -placement
+
+# BALANCE
+# The slice registers see the slice pin plus the slice's own insertion. Each tap net is delayed by a chain of
+# buffers at its root until its own registers' mean arrival meets that target at SS. The spine goes first,
+# since the gated nets hang below it.
+proc mean_arrival {pins} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times core_clk slow]} continue
+    set total [expr {$total + [dict get $times core_clk slow]}]
+    incr count
+  }
+  return [expr {$count ? 1e12 * $total / $count : 0.0}]
+}
+
+# Register names hold brackets, which sta's lookups would read as wildcards, so clock pins are matched by name.
+foreach pin [sta::all_registers -clock_pins] {
+  dict set clock_pin_of [string map {\\ {}} [get_full_name $pin]] $pin
+}
+
+set slice_pins {}
+foreach name $slices {
+  lappend slice_pins [sta::find_pin $name/core_clk]
+}
+
+proc own_registers {net_name} {
+  set pins {}
+  set pending [list [[ord::get_db_block] findNet $net_name]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^(SDFH|DFFHQN)} $master]} {
+        set name [string map {\\ {}} [$inst getName]]/CLK
+        if {[dict exists $::clock_pin_of $name]} {
+          lappend pins [dict get $::clock_pin_of $name]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc add_delay {net_name count cell} {
+  set block [ord::get_db_block]
+  for {set i 0} {$i < $count} {incr i} {
+    set driver [[$block findNet $net_name] getFirstOutput]
+    set location [lmap value [center [$driver getInst]] {expr {$value / 1000.0}}]
+    insert_buffer -buffer_cell $cell -net $net_name -location $location -buffer_name clk_delay
+  }
+  estimate_parasitics -placement
+}
+
+# Each group of registers is named by the net at its root: the ungated spine registers sit below the
+# builder's own register root, so the clock gates keep their place.
+set spine_registers_net [$spine_net getName]_regs
+if {[$block findNet $spine_registers_net] eq "NULL"} {
+  set spine_registers_net [$spine_net getName]
+}
+set groups {}
+foreach net_name [concat [list $spine_registers_net] [lrange $tap_nets 0 3] [lrange $tap_nets 5 end]] {
+  set pins [own_registers $net_name]
+  if {[llength $pins]} {
+    dict set groups $net_name $pins
+  }
+}
+
+# The common target is the later of the slice registers and the latest spine group as built.
+set slice_arrival [mean_arrival $slice_pins]
+set target [expr {$slice_arrival + $::env(SLICE_INSERTION_PS)}]
+dict for {net_name pins} $groups {
+  set target [expr {max($target, [mean_arrival $pins])}]
+}
+puts [format "cts: slice pins at %.1f ps, target %.1f ps" $slice_arrival $target]
+
+# One buffer is measured first, the chain is sized from it, and then topped up once from the mean of all,
+# since the first buffer drives a lighter load than the others.
+proc pad {net_name pins goal cell} {
+  set before [mean_arrival $pins]
+  set added 0
+  if {$before < $goal - 10} {
+    add_delay $net_name 1 $cell
+    set step [expr {max([mean_arrival $pins] - $before, 5.0)}]
+    set added [expr {1 + max(0, int(round(($goal - [mean_arrival $pins]) / $step)))}]
+    add_delay $net_name [expr {$added - 1}] $cell
+    set now [mean_arrival $pins]
+    set more [expr {int(round(($goal - $now) / max(($now - $before) / $added, 5.0)))}]
+    if {$more > 0} {
+      add_delay $net_name $more $cell
+      incr added $more
+    }
+  }
+  puts [format "cts: %s, %d sinks from %.1f to %.1f ps with %d delay buffers" \
+    $net_name [llength $pins] $before [mean_arrival $pins] $added]
+}
+
+# Slice pins first, on their branch nets, then every group of registers. The slice pin is a heavy load, so
+# its chain uses BUFx8, where a BUFx2 alone added 190 ps.
+foreach name $slices {
+  set branch_net [[[[ord::get_db_block] findInst clk_branch[string index $name end]] findITerm Y] getNet]
+  pad [$branch_net getName] [list [sta::find_pin $name/core_clk]] [expr {$target - $::env(SLICE_INSERTION_PS)}] \
+    BUFx8_ASAP7_75t_L
+}
+dict for {net_name pins} $groups {
+  pad $net_name $pins $target BUFx2_ASAP7_75t_R
+}
+
+detailed_placement
+estimate_parasitics -placement
+report_figures cts_built
+report_clock_latency -scenes slow > $::report_dir/cts.latency.rpt
+
+# TIMING REPAIR
+repair_timing -setup -repair_tns 100 -max_passes 10
+# Hold buffers are held to 10% of the cells. Running out is reported with the figures below, not as a crash.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10} message]} {
+  puts "cts: hold repair stopped: $message"
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_figures cts
+report_paths cts
+report_clock_skew -setup -scenes slow > $::report_dir/cts.skew.rpt
+
+write_db $::env(OUT)

@@ -1,0 +1,101 @@
+set ::no_timing 1
+source $::env(FLOW_DIR)/open.tcl
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# BUMPS
+# Bumps are 16 um pads, each rail on a 50 um pitch both ways, and VSS offset from VDD by 25 um in x and y.
+# The arrays are centred on the die. M8 and M9 alternate VDD and VSS every 3.125 um, so that exactly two
+# straps of the pad's own net run under every pad. The stripe offset gives the first strap's centre line.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+set bump_pitch 50.0
+set bump_size 16.0
+set vdd_columns [expr {int(($die_width - $bump_size) / $bump_pitch) + 1}]
+set vdd_rows [expr {int(($die_height - $bump_size) / $bump_pitch) + 1}]
+set vdd_x0 [expr {($die_width - ($vdd_columns - 1) * $bump_pitch) / 2.0}]
+set vdd_y0 [expr {($die_height - ($vdd_rows - 1) * $bump_pitch) / 2.0}]
+
+set mesh_width 1.6
+set mesh_pitch 6.25
+set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
+set m9_offset [expr {fmod($vdd_x0 - $mesh_pitch / 4.0, $mesh_pitch)}]
+set m8_offset [expr {fmod($vdd_y0 - $mesh_pitch / 4.0, $mesh_pitch)}]
+
+# CORE GRID
+# M1 and M2 rails and the M5/M6 straps follow the platform's grid. M7 is shared with signals, so its straps are
+# kept to 0.544 um on a 10.8 um pitch. The cut pitches keep the stacked vias inside the deck's V6 and V8 spacing.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SLICE GRID
+# The slices bring their grid up as M6 pins. Only the V6 cuts to the top's M7 straps are added over them.
+define_pdn_grid -name slices -macro -cells rde_slice -voltage_domains CORE -halo {0 0 0 0} -grid_over_boundary
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+pdngen -dont_add_pins
+
+# BUMP PINS
+# Each pad becomes a supply pin on the M9 straps of its own net that run under it. pdngen adds no pins of its
+# own, so these are the only supply pins of the top.
+proc add_bump_pins {net_name x0 y0 columns rows pitch size} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set term [$block findBTerm $net_name]
+  if {$term eq "NULL"} {
+    set term [odb::dbBTerm_create $net $net_name]
+    $term setSigType [$net getSigType]
+    $term setIoType INOUT
+    $term setSpecial
+  }
+  set m9 [[ord::get_db_tech] findLayer M9]
+  set half [ord::microns_to_dbu [expr {$size / 2.0}]]
+  set count 0
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      set x [ord::microns_to_dbu [expr {$x0 + $column * $pitch}]]
+      set y [ord::microns_to_dbu [expr {$y0 + $row * $pitch}]]
+      foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+          if {[$box getTechLayer] ne $m9 || [$box isVia]} continue
+          if {[$box xMin] < $x - $half || [$box xMax] > $x + $half} continue
+          set pin [odb::dbBPin_create $term]
+          odb::dbBox_create $pin $m9 [$box xMin] [expr {$y - $half}] [$box xMax] [expr {$y + $half}]
+          $pin setPlacementStatus FIRM
+          incr count
+        }
+      }
+    }
+  }
+  puts "bump pins on $net_name: $count"
+}
+
+set vss_x0 [expr {$vdd_x0 + $bump_pitch / 2.0}]
+set vss_y0 [expr {$vdd_y0 + $bump_pitch / 2.0}]
+set vss_columns [expr {int(($die_width - $vss_x0 - $bump_size / 2.0) / $bump_pitch) + 1}]
+set vss_rows [expr {int(($die_height - $vss_y0 - $bump_size / 2.0) / $bump_pitch) + 1}]
+add_bump_pins VDD $vdd_x0 $vdd_y0 $vdd_columns $vdd_rows $bump_pitch $bump_size
+add_bump_pins VSS $vss_x0 $vss_y0 $vss_columns $vss_rows $bump_pitch $bump_size
+
+# CHECKS
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $::env(OUT)

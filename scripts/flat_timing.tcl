@@ -1,0 +1,115 @@
+set corner $::env(CORNER)
+set out_dir $::env(OUT_DIR)
+file mkdir $out_dir
+set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+
+foreach variable {LIBS SLICE_NETLIST TOP_NETLIST SLICE_SPEF TOP_SPEF SDC} {
+  foreach path $::env($variable) {
+    if {![file exists $path]} {
+      puts "FAIL flat_timing: $variable names $path, which does not exist"
+      exit 1
+    }
+  }
+}
+
+# LIBRARIES AND NETLISTS
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(SLICE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design rde_top
+
+# PARASITICS
+read_spef $::env(TOP_SPEF)
+foreach slice $slices {
+  read_spef -path $slice $::env(SLICE_SPEF)
+}
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+source $::env(SDC)
+
+# The SRAM models have a typical view only, so they take 10% either way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# SLACK
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+set setup_tns [sta::total_negative_slack_cmd max]
+set hold_tns [sta::total_negative_slack_cmd min]
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $out_dir/setup_$corner.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $out_dir/hold_$corner.rpt
+report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical_$corner.rpt
+
+# CLOCK ARRIVALS
+# Late arrival of the rising edge at every register and SRAM clock pin, counted from the core_clk port.
+proc late_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set late ""
+  dict for {key time} [::clock_arrival::edges $vertex rise max] {
+    if {[lindex $key 0] ne "core_clk" || [lindex $key 2] ne "rise"} continue
+    set late [expr {$late eq "" ? $time : max($late, $time)}]
+  }
+  return $late
+}
+
+proc group_of {name} {
+  if {![regexp {^(u_slice[0-3])/(.*)$} $name -> slice rest]} {
+    return spine
+  }
+  if {[regexp {^(u_bank[01])_ram[0-2]/} $rest -> bank]} {
+    return "$slice/$bank"
+  }
+  if {[string match u_meta_ram/* $rest]} {
+    return "$slice/meta"
+  }
+  return "$slice/registers"
+}
+
+set sinks [concat [sta::all_registers -clock_pins] [get_pins -hierarchical */u_macro/clk]]
+set arrivals {}
+set missing 0
+foreach pin [lsort -unique $sinks] {
+  set name [get_full_name $pin]
+  set time [late_arrival $pin]
+  if {$time eq ""} {
+    incr missing
+    continue
+  }
+  dict lappend arrivals [group_of $name] [expr {$time * 1e12}]
+}
+
+set lines {}
+lappend lines [format "corner %s" $corner]
+lappend lines [format "setup WNS %.1f ps, TNS %.1f ps" [expr {$setup_slack * 1e12}] [expr {$setup_tns * 1e12}]]
+lappend lines [format "hold WNS %.1f ps, TNS %.1f ps" [expr {$hold_slack * 1e12}] [expr {$hold_tns * 1e12}]]
+lappend lines [format "%-22s %6s %8s %8s %8s" group sinks earliest latest spread]
+set all {}
+foreach group [lsort [dict keys $arrivals]] {
+  set times [dict get $arrivals $group]
+  set all [concat $all $times]
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  lappend lines [format "%-22s %6d %8.1f %8.1f %8.1f" $group [llength $times] $low $high [expr {$high - $low}]]
+}
+set insertion [tcl::mathfunc::max {*}$all]
+set skew [expr {$insertion - [tcl::mathfunc::min {*}$all]}]
+lappend lines [format "insertion %.1f ps (limit 595), skew %.1f ps (limit 100), %d sinks without a clock" \
+  $insertion $skew $missing]
+
+set verdict PASS
+if {$setup_slack < 0 || $hold_slack < 0 || $insertion > 595 || $skew > 100 || $missing > 0} {
+  set verdict FAIL
+}
+lappend lines "$verdict flat_timing $corner"
+
+set handle [open $out_dir/summary_$corner.txt w]
+foreach line $lines {
+  puts $line
+  puts $handle $line
+}
+close $handle
+exit [expr {$verdict eq "PASS" ? 0 : 1}]

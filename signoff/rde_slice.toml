@@ -1,0 +1,46 @@
+include = "signoff/rde_slice.limits.toml"
+design = "designs/rde_slice.json"
+
+[files]
+synth = "build/rde_slice/synth.v"
+odb = "build/rde_slice/final.odb"
+gds = "build/rde_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rde_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rde_slice_shift.sdc"]
+
+# Every port is registered on both sides of the boundary, and the spine's
+# side of each crossing takes 300 ps. In shift the outside has 40%.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.020, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and are stitched into eight chains after global placement"
