@@ -353,3 +353,149 @@ edge after which ``egr_valid`` is high with its result, with no other traffic.
      - egress register drives ``egr_*``
 
 This gives 17 cycles against the limit of 20.
+
+Clocking
+--------
+
+``core_clk`` is the only clock. It runs at 909 ps in mode ``func`` and at
+10 ns in mode ``shift``, with 25 ps of setup and 8 ps of hold uncertainty and
+5% OCV on cells and nets. Timing holds at SS (0.63 V, 100 C) for setup and
+hold, and at FF for hold. ``scan_en`` is 0 in ``func`` and 1 in ``shift``.
+
+The clock enters at the middle of the spine's south edge. A trunk runs north
+to the die's centre and splits in an H to the four slice clock pins, which lie
+at the middle of each slice's spine-facing edge at equal wire length. The
+spine registers that talk to slice k hang on the branch that feeds slice k's
+pin, so that a crossing shares most of its clock path and OCV pessimism on
+hold stays small. The rest of the spine, with its three clock gates (job
+table, steering, egress), is tapped from the centre, and every group is
+padded to one common arrival.
+
+Each slice has a root clock gate right at its clock pin. Its enable is held
+in ungated flops (the OR of reset active, metadata clear running and any block
+or result inside the slice), so an idle slice stops its whole tree and a reset
+always reaches every flop. Only the input register, the gate control and the
+credit counters run on the ungated clock. SRAM clock pins are taken off the
+tree that the tool would build and hung on the register tree, so that they
+land near the registers around them.
+
+.. list-table:: Clock budget at SS
+   :header-rows: 1
+
+   * - segment
+     - budget
+   * - ``core_clk`` port to a slice clock pin
+     - 150 ps
+   * - slice clock pin to its sinks, root gate included
+     - 300 ps
+   * - port to any flop or SRAM clock pin, flat
+     - at most 595 ps
+   * - all sinks of one slice, SRAM pins included
+     - 60 ps window
+   * - the four slices' windows
+     - aligned within 10 ps
+   * - flat skew over slices, spine and SRAM pins
+     - at most 100 ps
+
+The windows are absolute at every corner, because means do not bound a
+spread: 60 ps per slice plus 10 ps between slices leaves 30 ps of the 100 ps
+flat limit for the spine, whose registers are balanced into the slices'
+combined window.
+
+Level budgets
+-------------
+
+Every slice port is registered on the slice side, and every spine port toward
+a slice on the spine side. Each crossing is therefore one register-to-register
+path across the boundary, and the slice budget gives the spine side 300 ps of
+it (input and output delays of 300 ps at the slice) and assumes a source
+latency of 150 ps at the slice's clock pin. The same budget holds in all four
+placed positions, because the mirrored slices show the same pins to the spine
+at the same heights and the H tree gives each pin the same latency.
+
+Floorplan
+---------
+
+The slice is drawn as slice 0, with its spine-facing edge to the east. The six
+256x128 macros (16.72 by 84 um each, pins on one edge on M4) stand in a row
+along the north edge as three pairs: bank 0 macro k mirrored (MY, pins east),
+channel k, bank 1 macro k (R0, pins west). Neighbouring pairs abut back to
+back with a placement blockage in the seam. Channel k holds the lanes and the
+encoder's magnitudes for macro k of both banks, so each 128-bit slice of a row
+sits between its two SRAMs. A control band along the south edge holds the
+input stage, decoder, scheduler, encoder tree and output queue. The 256x32
+metadata macro stands upright in the south-east corner with its pins to the
+west, facing the scheduler across a strip of rows.
+
+.. list-table:: Slice sizes
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - value
+   * - cells to place
+     - 2,078 um2 from synthesis, plus 0.073 um2 for each of 2,127 scan flops
+     - 2,233 um2
+   * - macros
+     - 6 x 16.72 x 84 + 8.36 x 42
+     - 8,778 um2
+   * - channel width
+     - channel 0 holds 6 of 16 lanes and their encoder share (436 um2), at
+       70% after 20% growth
+     - 9.018 um (167 sites)
+   * - control band
+     - about 1,057 um2 at 70% after 20% growth, over 127.4 um
+     - 14.04 um (52 rows)
+   * - outline
+     - macros, channels, band, strip and pin margin
+     - 143.3 x 100.2 um
+   * - utilization
+     - cells over core less macros
+     - 48.4% placed, 56.5% routed (target 54%)
+
+Every row ends in an end cap, which is also a tap, so the 9 um channel rows
+meet the 30 um tap rule without taps of their own. Slice pins are on the east
+edge on M4 and M6: ``blk_*`` in the northern part, ``core_clk`` and ``rst_n``
+at the middle, ``res_*`` in the southern part and ``scan_*`` below them.
+Slices route signals on M2 to M6 and carry power straps on M5 and M6, whose
+M6 straps are the slice's supply pins.
+
+The slice has 165 signal pins for about 23,000 placed cells. Rent's rule with
+typical random-logic parameters (a few terminals per gate and an exponent near
+0.6) would give well over a thousand, as in "Prediction of Interconnect Fan-out
+Distribution Using Rent's Rule" (Zarkesh-Ha, Davis, Loh and Meindl),
+Section 2.1. The slice is a registered stream with a narrow boundary, so pin
+pitch never limits its edge: at the 0.192 um pin spacing the 165 pins need
+about 32 um of the 100 um edge.
+
+The top places slice 0 at R0 (north-west), slice 1 at MY (north-east),
+slice 2 at R0 (south-west) and slice 3 at MY (south-east). The spine is a
+column 40 um wide between the pairs, and the channel between the north and
+south slices is 8 um wide. ``ing_*`` enter on the spine's north edge, and
+``egr_*``, ``core_clk``, ``core_rst_n`` and ``scan_*`` sit on its south edge,
+so data flows from north to south through the spine. The top routes signals
+to M7, only M7 over the slices, and its grid joins the slices' M6 pins with
+M7 straps to M8 and M9, which carry power.
+
+Power
+-----
+
+Bumps are modelled as 16 um VDD and VSS pads, each rail on a 50 um pitch in
+both directions and the two rails offset by 25 um. Each pad feeds sign-off at
+points on the M9 straps under it. The static IR-drop limit of 2.5% per rail is
+shared as 0.5% inside a slice and 2.0% at the top, because the drops of the two
+levels add and the top's grid carries the whole die's current to the slices'
+pins. The SRAMs are taken at 3.0 mW per 256x128 and 1.0 mW per 256x32.
+
+Test
+----
+
+Full scan has 8 chains in each slice on its own ``scan_in[7:0]`` and
+``scan_out[7:0]``. At the top, chain i runs through the spine's flops and then
+through chain i of slices 0 to 3, with a lock-up latch (DLLx1) wherever it
+enters a slice. Each ``scan_out`` is ANDed with ``scan_en``, so it is constant
+in ``func``. SRAM chip enables are forced low while ``scan_en`` is 1, and the
+clock gates' test enables follow ``scan_en``. The two synchronizer flops of
+``core_rst_n`` stay out of the chains. Flops are mapped to DFFHQN, swapped to
+SDFH after the floorplan and stitched by placement after global placement. The
+chains invert, because SDFH has only an inverted output.

@@ -44,3 +44,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and are stitched into eight chains after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[47]"]
+reason = "bit 47 of a result is the sign of its BF16 scale, which is a magnitude and always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["blk_data[47]"]
+reason = "bit 47 of a block is the sign of its BF16 scale, which the decoder ignores because a scale is a magnitude"

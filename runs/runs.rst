@@ -1,0 +1,57 @@
+Runs
+====
+
+Each row is one run of the flow, with the figures of the last stage it
+reached. Setup is at SS and hold at FF, both with 5% OCV. Figures marked
+"flow" are the flow's own estimates, and those marked "sign-off" come from
+``signoff run`` on the final database. Figures that rest on the SRAM models
+are estimates, because those models have typical timing only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - slice 1, first outline
+     - placed
+     - -469 (flow)
+     - -151,343
+     - -10.7
+     - not routed
+     - not routed
+     - 2,391
+     - slice-01-placement
+   * - slice 1b, ``scan_en`` setup cut in the flow
+     - global route
+     - -60.6 (flow)
+     - -4,292
+     - +7.8
+     - 0
+     - detailed route stopped (DRT-0073)
+     - 2,675
+     - slice-02-metadata-macro
+   * - slice 2, upright metadata macro
+     - final, GDS, views
+     - +32.3 (flow), -95.5 (sign-off)
+     - 0 (flow), -9,717 (sign-off)
+     - -25.6 (flow), +0.5 (sign-off)
+     - 0
+     - 0
+     - 2,798
+     - slice-03-clock-tree
+   * - slice 2, clock stage trial with SRAM clock buffers
+     - clock tree only
+     - -139 (flow)
+     - -32,989
+     - +13.8
+     - not routed
+     - not routed
+     - 2,692
+     - slice-03-clock-tree
