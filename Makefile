@@ -4,5 +4,47 @@ include flow/slice.mk
 -include flow/checks.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all
+.PHONY: all handoff signoff
 all: slice $(if $(wildcard flow/top.mk),top)
+
+# HAND-OFF VIEWS
+# The top's timing views come from the same one-corner-per-session script as
+# the slice's, with the slice's own view at each corner.
+HANDOFF := $(BUILD)/handoff
+TOP_VIEWS := $(TOP_DIR)/views
+
+$(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_FINAL_ODB) $(TOP_SDC) flow/slice_views.tcl $(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF)
+	@mkdir -p $(TOP_VIEWS) $(TOP_DIR)/logs
+	DESIGN=$(TOP) FLOW_DIR=flow REPORT_DIR=$(TOP_DIR)/reports SDC=$(TOP_SDC) CORNER=$* \
+	  LIBS_SLOW="$(LIBS_SLOW) $(SLICE_LIB_SS)" LIBS_TYPICAL="$(LIBS_TYPICAL) $(SLICE_LIB_TT)" \
+	  LIBS_FAST="$(LIBS_FAST) $(SLICE_LIB_FF)" IN=$(TOP_FINAL_ODB) OUT=$@ \
+	  $(OPENROAD) flow/slice_views.tcl > $(TOP_DIR)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/views_$*.log; exit 1; }
+
+handoff: all $(TOP_VIEWS)/$(TOP)_ss.lib $(TOP_VIEWS)/$(TOP)_tt.lib $(TOP_VIEWS)/$(TOP)_ff.lib
+	@mkdir -p $(HANDOFF)
+	cp $(TOP_GDS) $(HANDOFF)/$(TOP).gds
+	cp $(SLICE_GDS) $(HANDOFF)/$(SLICE).gds
+	cp $(TOP_VIEWS)/$(TOP).lef $(SLICE_LEF) $(HANDOFF)/
+	cp $(TOP_VIEWS)/$(TOP)_*.lib $(SLICE_VIEWS)/$(SLICE)_*.lib $(HANDOFF)/
+	cp $(TOP_FINAL_NETLIST) $(HANDOFF)/$(TOP).v
+	cp $(SLICE_FINAL_NETLIST) $(HANDOFF)/$(SLICE).v
+	cp $(TOP_DIR)/final.spef $(HANDOFF)/$(TOP).spef
+	cp $(SLICE_DIR)/final.spef $(HANDOFF)/$(SLICE).spef
+	cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc $(HANDOFF)/
+
+# SIGN-OFF
+# Every level from its sources to GDS, then the sign-off command on each
+# level (slice first, since the top's check of levels reads its run) and the
+# own checks. A failing step does not stop the later ones, so one run lists
+# every miss; the target fails if any step failed.
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS := reset4 wb-latency scan-shift vt-share hold-share idle-power check-floorplan flat-timing
+
+signoff: handoff
+	@status=0; \
+	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(SLICE) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check RESET4_NETLISTS=required || status=1; \
+	done; exit $$status

@@ -1,6 +1,11 @@
 include = "signoff/rde_slice.limits.toml"
 design = "designs/rde_slice.json"
 
+# The run whose activity gives power, and its quiet or steady window. The
+# idle figure comes from -D power_test=idle.
+[vars]
+power_test = "workload"
+
 [files]
 synth = "build/rde_slice/synth.v"
 odb = "build/rde_slice/final.odb"
@@ -54,3 +59,8 @@ reason = "bit 47 of a result is the sign of its BF16 scale, which is a magnitude
 what = "unread_input"
 names = ["blk_data[47]"]
 reason = "bit 47 of a block is the sign of its BF16 scale, which the decoder ignores because a scale is a magnitude"
+
+[power]
+workload = "test=$power_test"
+from_ns = "${power_test}_start_ns"
+to_ns = "${power_test}_end_ns"

@@ -1,0 +1,73 @@
+# Kava-RDE
+
+Kava-RDE is a compressed-gradient reduction engine for a training-fabric
+switch, in ASAP7 at 1.1 GHz (909 ps). Senders compress each block of 32
+gradient elements to 32 sign bits and a BF16 scale; the engine sums the blocks
+that up to 15 contributors send to one slot, by majority vote or scaled sum,
+and returns one re-encoded block per completed slot. It is one top level,
+`rde_top`, with the ingress parser, job table, steering and egress in a
+central spine, and one hardened partition, `rde_slice`, placed four times as
+two mirrored pairs. Each slice holds 16 accumulate-and-vote lanes, six
+256x128 SRAMs in two banks and one 256x32 metadata SRAM.
+
+![Routed slice, bank macros along the north edge, channels between them, control band and metadata macro in the south](runs/rde_slice.png)
+
+The documents are in `doc/`: the specification with its floorplan, clocking
+and budgets (`doc/spec.rst`), the ports and ordering rules
+(`doc/interface.rst`), integration notes (`doc/integration.rst`) and the
+design review (`doc/design_review.rst`). Runs and their records are in
+`runs/`.
+
+## Status
+
+**Not signed off.** The slice's whole sign-off run ends in SIGNOFF FAIL on
+four checks, each listed in `signoff/pending` with its figure: setup at SS
+(-95 ps), clock port skew and slew, static IR drop and two port buffers.
+The top level was being routed when these figures were taken, and its own
+sign-off has not run yet. The figures below come from the slice's run on
+commit `9270f56` (flow) with the bench of the same commit.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| throughput, round-robin workload | 1950 blocks per 1000 cycles | 2000 | bench `+test=workload` |
+| lanes per slice | 8 to 16 | 16 | bench |
+| ingress to egress latency | 20 cycles | 17 | bench `+test=latency` |
+| slice port to write-back of both halves | 8 cycles | 5 | `make wb-latency` |
+| slice setup at SS, 5% OCV | 0 ps | -95.5 ps (266 endpoints) | `signoff run`, slice |
+| slice hold at FF and SS | 0 ps | +0.5 ps | `signoff run`, slice |
+| slice clock window, SRAM pins included | 60 ps | 121 ps (flow estimate) | slice final report |
+| insertion, port to any sink, flat | 595 ps | not measured yet | `make flat-timing` |
+| skew, flat | 100 ps | not measured yet | `make flat-timing` |
+| hold buffers, slice | 10% of cell area | 9.4% | `make hold-share` |
+| SLVT cells, slice | 32% | 18.3% | `make vt-share` |
+| static IR drop, slice | 0.5% per rail | VDD 0.64%, VSS 1.14% | `signoff run`, slice |
+| slice utilization | 54% | 48.4% placed | `make check-floorplan` |
+| idle standard-cell power | 15% of full load | not measured yet | `make idle-power` |
+| slice power, full workload | none | 52.2 mW, SRAMs included (estimate) | `signoff run`, slice |
+
+Closed at the slice: lock, design, bench, coverage, mutants, gate-level
+simulation, size, structure, equivalence, RTL match, crossings, placement,
+macros, grid, routing, parasitics, corners, sdc, constraints, exceptions,
+power, DRC and LVS (ASAP7 has no LVS deck and no antenna rules; the SRAMs are
+abstracts without layout). Figures that rest on the SRAM models are estimates,
+because their timing views are typical only and their power is the planned
+3.0 and 1.0 mW.
+
+## Building and testing
+
+The project needs the machine's EDA tools where they lie: Yosys with
+`read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, the
+OpenROAD flow scripts' ASAP7 platform in `$FLOW_HOME`, and the sign-off command
+`signoff`, which judges every level and is the project's sign-off.
+
+| command | does |
+|---|---|
+| `bash .ci/run` | the test command: lock, design and bench of both levels, the slice through global placement, `signoff --early` on both levels, the floorplan, reset and write-back checks |
+| `make` | both levels from RTL to GDS and views |
+| `make slice`, `make top` | one level |
+| `make signoff` | every level from a clean checkout, then `signoff run` on each and the own checks |
+| `make flat-timing` | flat timing over both levels at SS and FF, with insertion and skew per slice and SRAM group |
+| `make reset4`, `make wb-latency`, `make scan-shift`, `make vt-share`, `make hold-share`, `make idle-power`, `make check-floorplan` | the own checks of what `signoff` does not measure |
+
+Make `build/` a link to a folder outside the checkout before a long run. A
+stage reruns when the content of its inputs changes.
