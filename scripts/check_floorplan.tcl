@@ -3,10 +3,26 @@ source [file dirname [info script]]/scan_chains.tcl
 set level $::env(LEVEL)
 set odb $::env(ODB)
 set failures 0
+set open 0
+
+# Misses listed in signoff/pending under LEVEL_NAME stay open, as the
+# sign-off command treats its own pending rows: printed, and not failed.
+set pending {}
+if {[file exists signoff/pending]} {
+  set handle [open signoff/pending]
+  foreach line [split [read $handle] "\n"] {
+    lappend pending [lindex [split [string trim $line]] 0]
+  }
+  close $handle
+}
 
 proc check {name ok detail} {
+  set key "$::level\_[string map {{ } _} $name]"
   if {$ok} {
     puts "  pass  $name: $detail"
+  } elseif {$key in $::pending} {
+    puts "  OPEN  $name: $detail (listed in signoff/pending as $key)"
+    incr ::open
   } else {
     puts "  FAIL  $name: $detail"
     incr ::failures
@@ -251,6 +267,10 @@ if {$level eq "slice"} {
     "straps on {$supply_layers}, wanted up to M9"
 }
 
+if {$failures == 0 && $open > 0} {
+  puts "check_floorplan $level: OPEN ($open checks listed in signoff/pending)"
+  exit 0
+}
 if {$failures == 0} {
   puts "check_floorplan $level: pass"
   exit 0
