@@ -31,8 +31,8 @@ that covers the case now. Bench runs are named by their plusargs.
      - The scheduler reserves both banks and the metadata port four edges
        ahead and starts a block only when all of its edges are free.
      - ``+test=gaps`` (random gaps of 0 to 3 cycles to one slice, both bank
-       orders); the slice's assertion that no SRAM is read and written on one
-       edge.
+       orders, the same slot hit back to back), checked by the scoreboard. No
+       assertion on the SRAM ports was written.
    * - Ready signals registered on both sides of the level boundary reached the
        sender a cycle late, so the next transfer landed on a full register.
      - serious
@@ -53,8 +53,9 @@ that covers the case now. Bench runs are named by their plusargs.
      - Macros in a row along the north edge, a control band under all three
        channels, the encoder's per-element work in the channels, regions sized
        at no more than 70% local density, 54% overall.
-     - Floorplan check (``make check-floorplan``); density and congestion
-       maps in the first placed run's record.
+     - Floorplan check (``make check-floorplan``) and the region sizes
+       derived in the specification. No density or congestion map was
+       committed.
    * - The first-contribution select came from the metadata macro and went in
        series with the 19-bit add, about 120 ps short at SS.
      - serious
@@ -99,7 +100,7 @@ that covers the case now. Bench runs are named by their plusargs.
      - minor
      - Each 19-bit sum lies in one macro and two vote counts cross a boundary,
        by the bit map in the specification.
-     - ``+test=saturate`` drives every element to saturation both ways.
+     - ``+test=saturation`` drives every element to saturation both ways.
    * - A configuration word in the lower half of a beat came too late for the
        block in the upper half.
      - minor

@@ -694,6 +694,14 @@ module rde_tb;
     send_words(1, 1'b1);
     drain();
 
+    // A saturated scale gives E = X + 17, so X from 233 to 243 walks the result across E = 255
+    for (int k = 0; k < 22; k++) begin
+      add_config(10, k[0], 1, 233 + k / 2);
+      add_block(10, 800 + k, {random_bit(), 8'd255, 7'(random_word())}, random_sign());
+    end
+    send_words(1, 1'b1);
+    drain();
+
     for (int i = 0; i < ELEMENTS; i++)
       if (model.saturated_high[i] == 0 || model.saturated_low[i] == 0)
         report_error($sformatf("stimulus did not saturate element %0d both ways", i));
