@@ -471,7 +471,7 @@ about 32 um of the 100 um edge.
 The top places slice 0 at R0 (north-west), slice 1 at MY (north-east),
 slice 2 at R0 (south-west) and slice 3 at MY (south-east). The spine is a
 column 40 um wide between the pairs, and the channel between the north and
-south slices is 8 um wide. ``ing_*`` enter on the spine's north edge, and
+south slices is 8.1 um wide, which makes the top 329.7 by 211.6 um. ``ing_*`` enter on the spine's north edge, and
 ``egr_*``, ``core_clk``, ``core_rst_n`` and ``scan_*`` sit on its south edge,
 so data flows from north to south through the spine. The top routes signals
 to M7, only M7 over the slices, and its grid joins the slices' M6 pins with
