@@ -64,3 +64,10 @@ reason = "bit 47 of a block is the sign of its BF16 scale, which the decoder ign
 workload = "test=$power_test"
 from_ns = "${power_test}_start_ns"
 to_ns = "${power_test}_end_ns"
+
+# OWN CHECKS
+# Each own check is seen to fail on a planted fault.
+[[fault]]
+patch = "tests/wb_latency/fault_lost_row_write.patch"
+command = "make wb-latency"
+says = "WB_LATENCY FAIL"
