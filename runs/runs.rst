@@ -55,3 +55,21 @@ are estimates, because those models have typical timing only.
      - not routed
      - 2,692
      - slice-03-clock-tree
+   * - top 1, tree with latches on the spine tap
+     - clock tree
+     - -139.3 (flow)
+     - -1,667
+     - -28.4
+     - not routed
+     - not routed
+     - 3,637
+     - top-01-clock-tree
+   * - top 1, latches on the slice branches
+     - detailed route, third pass
+     - 0.0 (flow, latch borrowing)
+     - 0
+     - +7.7
+     - 0
+     - 908 after the third pass
+     - 3,685
+     - top-01-clock-tree
