@@ -20,12 +20,16 @@ design review (`doc/design_review.rst`). Runs and their records are in
 
 ## Status
 
-**Not signed off.** The slice's whole sign-off run ends in SIGNOFF FAIL on
-four checks, each listed in `signoff/pending` with its figure: setup at SS
-(-95 ps), clock port skew and slew, static IR drop and two port buffers.
-The top level was being routed when these figures were taken, and its own
-sign-off has not run yet. The figures below come from the slice's run on
-commit `9270f56` (flow) with the bench of the same commit.
+**Not signed off.** The slice has a routed GDS and views, and its whole
+sign-off run ends in SIGNOFF FAIL on four checks, each listed in
+`signoff/pending` with its figure and cause: setup at SS (-95 ps, from SRAM
+clock pins that land late), clock port skew and slew, static IR drop and five
+port buffers. The top is placed, its clock tree is built and it routes globally
+with no overflow, setup met and hold +7.7 ps at FF, but its detailed routing
+had not converged when these figures were taken, so the top has no GDS, no
+flat timing and no sign-off run yet. The slice's figures come from the flow and
+sign-off of commit `9270f56`, the top's from the run recorded in
+`runs/top-01-clock-tree.rst`, and the bench figures from the current commit.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -36,14 +40,17 @@ commit `9270f56` (flow) with the bench of the same commit.
 | slice setup at SS, 5% OCV | 0 ps | -95.5 ps (266 endpoints) | `signoff run`, slice |
 | slice hold at FF and SS | 0 ps | +0.5 ps | `signoff run`, slice |
 | slice clock window, SRAM pins included | 60 ps | 121 ps (flow estimate) | slice final report |
-| insertion, port to any sink, flat | 595 ps | not measured yet | `make flat-timing` |
-| skew, flat | 100 ps | not measured yet | `make flat-timing` |
+| insertion, port to any sink, flat | 595 ps | not measured (top not routed) | `make flat-timing` |
+| skew, flat | 100 ps | not measured (top not routed) | `make flat-timing` |
+| top setup at SS and hold at FF | 0 ps | 0.0 and +7.7 ps at global route (flow estimate) | top flow |
+| hold buffers, top | 10% of cell area | 6.2% at global route | top flow |
+| SLVT cells, top | 32% | 10.9% at global route | top flow |
 | hold buffers, slice | 10% of cell area | 9.4% | `make hold-share` |
 | SLVT cells, slice | 32% | 18.3% | `make vt-share` |
 | static IR drop, slice | 0.5% per rail | VDD 0.64%, VSS 1.14% | `signoff run`, slice |
 | slice utilization | 54% | 48.4% placed | `make check-floorplan` |
-| idle standard-cell power | 15% of full load | not measured yet | `make idle-power` |
-| slice power, full workload | none | 52.2 mW, SRAMs included (estimate) | `signoff run`, slice |
+| idle standard-cell power | 15% of full load | slice alone 3.4%; engine not measured | `signoff run --only power`, slice, workload and idle runs |
+| slice power, steady workload window | none | 54.4 mW, of which 40.8 mW SRAM (estimate) | `signoff run --only power`, slice |
 
 Closed at the slice: lock, design, bench, coverage, mutants, gate-level
 simulation, size, structure, equivalence, RTL match, crossings, placement,
@@ -52,6 +59,20 @@ power, DRC and LVS (ASAP7 has no LVS deck and no antenna rules; the SRAMs are
 abstracts without layout). Figures that rest on the SRAM models are estimates,
 because their timing views are typical only and their power is the planned
 3.0 and 1.0 mW.
+
+## Known weaknesses
+
+- The flow's own final timing of the slice read +32 ps where sign-off's fresh
+  extraction reads -95 ps, so the flow's figures are not yet a safe guide to
+  sign-off's.
+- Mutation testing passes its bars, but these mutants survive the bench: the
+  slice's and the egress's clock-gate enables stuck at 1 (they change power
+  alone, which no port shows), the order of a returned credit against the
+  clear's credits, the scheduler's bank compare constant, and the end of the
+  metadata clear, whose effect the zero-filled SRAM models hide. A directed
+  case for the encoder's overflow compare was added after the run.
+- The SRAM models have typical timing only and no layout, so DRC and LVS see
+  them as abstracts.
 
 ## Building and testing
 
