@@ -12,7 +12,10 @@ design = env["DESIGN"]
 tech = pya.Technology()
 tech.load(os.path.join(env["PLATFORM_DIR"], "KLayout", "asap7.lyt"))
 options = tech.load_layout_options
-lefs = [env["TECH_LEF"]] + env["CELL_LEFS"].split() + env["MACRO_LEFS"].split()
+# The reader takes a relative path from the DEF's folder, so every LEF is
+# made absolute; the slice's view in build/ was otherwise replaced by a dummy
+# macro, and its mirrored copies landed on top of their neighbours.
+lefs = [os.path.abspath(path) for path in [env["TECH_LEF"]] + env["CELL_LEFS"].split() + env["MACRO_LEFS"].split()]
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 

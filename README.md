@@ -10,7 +10,7 @@ central spine, and one hardened partition, `rde_slice`, placed four times as
 two mirrored pairs. Each slice holds 16 accumulate-and-vote lanes, six
 256x128 SRAMs in two banks and one 256x32 metadata SRAM.
 
-![Routed slice, bank macros along the north edge, channels between them, control band and metadata macro in the south](runs/rde_slice.png)
+![Routed top: four slices mirrored about the central spine, bank macros along each slice's far edge](runs/rde_top.png)
 
 The documents are in `doc/`: the specification with its floorplan, clocking
 and budgets (`doc/spec.rst`), the ports and ordering rules
@@ -40,11 +40,14 @@ sign-off of commit `9270f56`, the top's from the run recorded in
 | slice setup at SS, 5% OCV | 0 ps | -95.5 ps (266 endpoints) | `signoff run`, slice |
 | slice hold at FF and SS | 0 ps | +0.5 ps | `signoff run`, slice |
 | slice clock window, SRAM pins included | 60 ps | 121 ps (flow estimate) | slice final report |
-| insertion, port to any sink, flat | 595 ps | not measured (top not routed) | `make flat-timing` |
-| skew, flat | 100 ps | not measured (top not routed) | `make flat-timing` |
-| top setup at SS and hold at FF | 0 ps | 0.0 and +7.7 ps at global route (flow estimate) | top flow |
-| hold buffers, top | 10% of cell area | 6.2% at global route | top flow |
-| SLVT cells, top | 32% | 10.9% at global route | top flow |
+| insertion, port to any sink, flat | 595 ps | 562 ps at SS, 382 ps at FF | `make flat-timing` |
+| skew, flat | 100 ps | 172 ps at SS, 140 ps at FF | `make flat-timing` |
+| slices' windows aligned | 10 ps | 8 ps at SS | `make flat-timing` |
+| flat setup at SS | 0 ps | -95.5 ps (slice SRAM paths) | `make flat-timing` |
+| flat hold at SS and FF | 0 ps | -60.8 and -21.7 ps | `make flat-timing` |
+| top setup at SS and hold at FF | 0 ps | 0.0 and -32.5 ps (flow final, extracted) | top flow |
+| hold buffers, top | 10% of cell area | 6.2% | top flow final |
+| SLVT cells, top | 32% | 10.9% | top flow final |
 | hold buffers, slice | 10% of cell area | 9.4% | `make hold-share` |
 | SLVT cells, slice | 32% | 18.3% | `make vt-share` |
 | static IR drop, slice | 0.5% per rail | VDD 0.64%, VSS 1.14% | `signoff run`, slice |
