@@ -20,16 +20,18 @@ design review (`doc/design_review.rst`). Runs and their records are in
 
 ## Status
 
-**Not signed off.** The slice has a routed GDS and views, and its whole
-sign-off run ends in SIGNOFF FAIL on four checks, each listed in
-`signoff/pending` with its figure and cause: setup at SS (-95 ps, from SRAM
-clock pins that land late), clock port skew and slew, static IR drop and five
-port buffers. The top is placed, its clock tree is built and it routes globally
-with no overflow, setup met and hold +7.7 ps at FF, but its detailed routing
-had not converged when these figures were taken, so the top has no GDS, no
-flat timing and no sign-off run yet. The slice's figures come from the flow and
-sign-off of commit `9270f56`, the top's from the run recorded in
-`runs/top-01-clock-tree.rst`, and the bench figures from the current commit.
+**Not signed off.** Both levels are routed to GDS. The slice's whole sign-off
+run ends in SIGNOFF FAIL on four checks, each listed in `signoff/pending` with
+its figure and cause: setup at SS (-95 ps, from SRAM clock pins that land
+late), clock port skew and slew, static IR drop and five port buffers. The top
+routed with no DRC marker and setup met in the flow, but hold misses by
+-32.5 ps at FF, and flat timing over both levels shows 562 ps of insertion
+(met) with 172 ps of skew (not met). The top's database was routed from the
+clock stage before the port buffers were added to `flow/top_cts.tcl`, so a
+clean `make` rebuilds the top from its clock tree. The slice's figures come
+from the flow and sign-off of commit `9270f56`, the top's and the flat figures
+from the run recorded in `runs/top-01-clock-tree.rst` (flow of commit
+`e2bc237`), and the bench figures from the current commit.
 
 | target | limit | measured | source |
 |---|---|---|---|
