@@ -65,11 +65,11 @@ are estimates, because those models have typical timing only.
      - 3,637
      - top-01-clock-tree
    * - top 1, latches on the slice branches
-     - detailed route, third pass
-     - 0.0 (flow, latch borrowing)
+     - final, GDS, flat timing
+     - 0.0 (flow), -95.5 (flat)
+     - 0 (flow), -38,800 (flat)
+     - -32.5 (flow), -21.7 (flat)
      - 0
-     - +7.7
      - 0
-     - 908 after the third pass
      - 3,685
      - top-01-clock-tree

@@ -58,6 +58,52 @@ After the route had started, the port-buffer rule of sign-off showed that
 directly. The clock stage now adds a BUFx4 at each of these ports, and the
 next run of the top starts again from the tree.
 
-Detailed routing of this run was still converging when the session's figures
-were taken (8,591 violations after the first pass, 1,244 after the second and
-908 after the third).
+Detailed routing took 82 minutes at 6 threads and ended with no violation
+(8,591 after the first pass, 1,244, 908, 75, then 0). After extraction the
+flow's final report reads setup 0.0 ps at SS and hold -32.5 ps at FF and
+-44.6 ps at SS.
+
+The first GDS of the top put both mirrored slices on top of their western
+neighbours. The stream log said why::
+
+  Warning: Macro not found in LEF file: rde_slice - creating dummy macro
+
+KLayout reads a relative LEF path from the DEF's folder, so the slice's view
+under ``build/`` was never found, and a dummy macro of no size cannot be
+mirrored in place. The stream script now makes every LEF path absolute. The
+fixed GDS passes sign-off's LVS on the top (7 of 7 items, with the slices
+traced to their pins).
+
+Flat timing over both levels (``make flat-timing``, one corner a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - setup WNS
+     - -95.5 ps
+     - +34.2 ps
+   * - hold WNS
+     - -60.8 ps
+     - -21.7 ps
+   * - insertion, port to the latest sink (limit 595 ps)
+     - 562.3 ps
+     - 381.6 ps
+   * - skew over all sinks (limit 100 ps)
+     - 172.1 ps
+     - 140.4 ps
+   * - spread of one slice's registers
+     - 161.3 ps
+     - 136.8 ps
+   * - spread of the spine's registers
+     - 36.5 ps
+     - 28.3 ps
+   * - earliest register of the four slices
+     - 390.2 to 398.5 ps
+     - 241.2 to 244.9 ps
+
+The four slices land within 8 ps of each other at SS, mirrored ones included,
+and the spine sits inside their window. The flat skew comes from each slice's
+own spread (runs/slice-03-clock-tree), so the fix belongs in the slice's tree.
