@@ -20,9 +20,10 @@ TOP_STAMP := $(TOP_ENV) $(THREADS) $(DONT_USE_CELLS)
 
 # CLOCK
 # The spine's registers are balanced to the slices' registers, which the
-# slice's own tree reaches this long after its clock pin (budget at SS).
-# Views written before the slice has a tree carry no insertion: give 0 then.
-SLICE_INSERTION_PS ?= 300
+# slice's own tree reaches 306 to 427 ps after its clock pin in the routed
+# and extracted slice at SS. Views written before the slice has a tree carry
+# no insertion: give 0 then.
+SLICE_INSERTION_PS ?= 360
 
 # SCAN
 # The reset synchronizer stays out of the chains. Each chain leaves the spine
@@ -77,12 +78,14 @@ $(eval $(call top_stage,final,flow/finish.tcl,$(TOP_DIR)/route.odb,$(TOP_SDC) $(
 $(TOP_FINAL_NETLIST): $(TOP_FINAL_ODB)
 
 # GDS
-# The slices' own GDS is merged with the cells'.
+# The slices' own GDS is merged with the cells'. KLayout reads a relative LEF path from the DEF's folder and
+# silently makes an empty stand-in, which places the mirrored slices one width off, so the slice LEF is given
+# by its absolute path.
 $(TOP_DIR)/gds.inputs: $(TOP_FINAL_ODB) FORCE
-	$(call stamp,$(TOP_FINAL_ODB) $(SLICE_GDS) flow/stream_gds.py,$(CELL_GDS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLICE_LEF))
+	$(call stamp,$(TOP_FINAL_ODB) $(SLICE_GDS) $(SLICE_LEF) flow/stream_gds.py,$(CELL_GDS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(abspath $(SLICE_LEF)))
 
 $(TOP_GDS): $(TOP_DIR)/gds.inputs
-	@DESIGN=$(TOP) DEF=$(TOP_DIR)/final.def OUT=$@ MACRO_LEFS="$(MACRO_LEFS) $(SLICE_LEF)" CELL_GDS="$(CELL_GDS) $(SLICE_GDS)" \
+	@DESIGN=$(TOP) DEF=$(TOP_DIR)/final.def OUT=$@ MACRO_LEFS="$(MACRO_LEFS) $(abspath $(SLICE_LEF))" CELL_GDS="$(CELL_GDS) $(SLICE_GDS)" \
 	  klayout -b -zz -r flow/stream_gds.py > $(TOP_DIR)/logs/gds.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
 

@@ -28,10 +28,41 @@ proc is_repeater {inst} {
   return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
 }
 
+# PORT BUFFERS
+# The reset input, ing_ready and the gated scan outputs meet logic right at their pins, and sign-off wants a
+# buffer between every switching port and its logic. Each gets one beside its pin, a few rows inside the die.
+# The buffer is wired by hand, because insert_buffer left ing_ready on its AND gate.
+set die [$block getDieArea]
+set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set index 0
+foreach port_name {core_rst_n ing_ready scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]} {
+  set bterm [$block findBTerm $port_name]
+  set port_net [$bterm getNet]
+  set buffer [odb::dbInst_create $block $port_master port_buffer_$index]
+  lassign [center $bterm] pin_x pin_y
+  $buffer setLocation $pin_x [expr {min(max($pin_y, [$die yMin] + 3000), [$die yMax] - 3000)}]
+  $buffer setPlacementStatus PLACED
+  set buffer_net [odb::dbNet_create $block port_buffer_${index}_net]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $buffer_net
+  } else {
+    $bterm disconnect
+    $bterm connect $buffer_net
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $buffer_net
+  }
+  incr index
+}
+global_connect
+
 # GEOMETRY
 set clock_net [[$block findBTerm core_clk] getNet]
 lassign [center [$block findBTerm core_clk]] port_x port_y
-set die [$block getDieArea]
 set middle_x $port_x
 set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
@@ -86,11 +117,59 @@ foreach name $slices {
   puts "cts: $name has [llength [dict get $boundary $name]] ungated boundary registers"
 }
 
+# LOCK-UP LATCHES
+# Each lock-up latch takes the branch of the slice whose scan input it drives. On the spine tap it would
+# open half a period after the spine registers, which leaves too little of a function cycle for the slice's
+# scan input setup, although scan_en = 0 makes that path false.
+set lockups {}
+foreach name $slices {
+  set latches {}
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {![string match scan_in* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match DLL* [[[$driver getInst] getMaster] getName]]} {
+      lappend latches [$driver getInst]
+    }
+  }
+  dict set lockups $name $latches
+  puts "cts: $name has [llength $latches] lock-up latches"
+}
+
+# SCAN INPUT GATES
+# The RTL ties the slices' scan inputs to 0. An AND with scan_en after each lock-up latch holds them at 0 in
+# function, so the layout still matches the RTL there and no function path runs from a latch into a slice.
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set enable_net [$block findNet scan_en]
+set index 0
+foreach latch [concat {*}[dict values $lockups]] {
+  set latch_net [[$latch findITerm Q] getNet]
+  set loads {}
+  foreach iterm [$latch_net getITerms] {
+    if {[$iterm getInst] ne $latch} {
+      lappend loads $iterm
+    }
+  }
+  set gate [odb::dbInst_create $block $gate_master scan_in_gate_$index]
+  $gate setLocation {*}[$latch getLocation]
+  $gate setPlacementStatus PLACED
+  set gate_net [odb::dbNet_create $block scan_in_gate_${index}_y]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $gate_net
+  }
+  [$gate findITerm A] connect $latch_net
+  [$gate findITerm B] connect $enable_net
+  [$gate findITerm Y] connect $gate_net
+  incr index
+}
+global_connect
+
 # Every other sink of the port net moves to the spine tap.
 set spine_sinks {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[$inst getName] in $slices} continue
+  if {$inst in [concat {*}[dict values $lockups]]} continue
   set on_boundary 0
   dict for {name registers} $boundary {
     if {$inst in $registers} {
@@ -119,9 +198,9 @@ set north_net [add_buffer clk_h_north BUFx12f_ASAP7_75t_L [list $middle_x $north
 set south_net [add_buffer clk_h_south BUFx12f_ASAP7_75t_L [list $middle_x $south_y] $bar_net]
 
 # BRANCHES
-# Each branch buffer stands 2 um inside the spine from its slice's pin and drives the pin alone. A second
-# buffer on the same arm takes the boundary registers, whose tree is built below, so that delay added ahead
-# of the pin leaves them in place.
+# Each branch buffer stands 2 um inside the spine from its slice's pin and drives the pin and the slice's
+# lock-up latches. A second buffer on the same arm takes the boundary registers, whose tree is built below,
+# so that delay added ahead of the pin leaves them in place.
 set tap_nets {}
 foreach name $slices arm_net [list $north_net $north_net $south_net $south_net] {
   lassign [dict get $slice_xy $name] pin_x pin_y
@@ -129,6 +208,9 @@ foreach name $slices arm_net [list $north_net $north_net $south_net $south_net] 
   set index [string index $name end]
   set branch_net [add_buffer clk_branch$index BUFx12f_ASAP7_75t_L [list [expr {$pin_x + $inward}] $pin_y] $arm_net]
   [dict get $slice_pin $name] connect $branch_net
+  foreach latch [dict get $lockups $name] {
+    [$latch findITerm CLK] connect $branch_net
+  }
   set edge_net [add_buffer clk_edge$index BUFx4_ASAP7_75t_L [list [expr {$pin_x + 2 * $inward}] $pin_y] $arm_net]
   foreach inst [dict get $boundary $name] {
     [$inst findITerm CLK] connect $edge_net

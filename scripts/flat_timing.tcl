@@ -13,7 +13,6 @@ foreach variable {LIBS SLICE_NETLIST TOP_NETLIST SLICE_SPEF TOP_SPEF SDC} {
 }
 
 # LIBRARIES AND NETLISTS
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
@@ -60,19 +59,23 @@ proc group_of {name} {
   if {![regexp {^(u_slice[0-3])/(.*)$} $name -> slice rest]} {
     return spine
   }
-  if {[regexp {^(u_bank[01])_ram[0-2]/} $rest -> bank]} {
+  if {[regexp {^(u_bank[01])_ram[0-2][./]} $rest -> bank]} {
     return "$slice/$bank"
   }
-  if {[string match u_meta_ram/* $rest]} {
+  if {[regexp {^u_meta_ram[./]} $rest]} {
     return "$slice/meta"
   }
   return "$slice/registers"
 }
 
-set sinks [concat [sta::all_registers -clock_pins] [get_pins -hierarchical */u_macro/clk]]
+# The slice netlist is flat, so a memory is one instance named like u_bank0_ram0.u_macro.
+set memory_pins [get_pins -hierarchical *u_macro/clk]
+set sinks [concat [sta::all_registers -clock_pins] $memory_pins]
 set arrivals {}
 set missing 0
+# Flops and memories only. Clock gates and lock-up latches sit higher in the tree by design.
 foreach pin [lsort -unique $sinks] {
+  if {[regexp {^(ICG|DLL|DHL)} [[[$pin instance] cell] name]]} continue
   set name [get_full_name $pin]
   set time [late_arrival $pin]
   if {$time eq ""} {
@@ -95,13 +98,17 @@ foreach group [lsort [dict keys $arrivals]] {
   set high [tcl::mathfunc::max {*}$times]
   lappend lines [format "%-22s %6d %8.1f %8.1f %8.1f" $group [llength $times] $low $high [expr {$high - $low}]]
 }
+set memories [llength $memory_pins]
+set expected_memories [expr {7 * [llength $slices]}]
 set insertion [tcl::mathfunc::max {*}$all]
 set skew [expr {$insertion - [tcl::mathfunc::min {*}$all]}]
 lappend lines [format "insertion %.1f ps (limit 595), skew %.1f ps (limit 100), %d sinks without a clock" \
   $insertion $skew $missing]
+lappend lines [format "memory clock pins %d of %d" $memories $expected_memories]
 
 set verdict PASS
-if {$setup_slack < 0 || $hold_slack < 0 || $insertion > 595 || $skew > 100 || $missing > 0} {
+if {$setup_slack < 0 || $hold_slack < 0 || $insertion > 595 || $skew > 100 || $missing > 0
+    || $memories != $expected_memories} {
   set verdict FAIL
 }
 lappend lines "$verdict flat_timing $corner"
