@@ -28,7 +28,14 @@ routed with no DRC marker and setup met in the flow, but hold misses by
 -32.5 ps at FF, and flat timing over both levels shows 562 ps of insertion
 (met) with 172 ps of skew (not met). The top's database was routed from the
 clock stage before the port buffers were added to `flow/top_cts.tcl`, so a
-clean `make` rebuilds the top from its clock tree. The slice's figures come
+clean `make` rebuilds the top from its clock tree. The top's sign-off run
+passes 19 checks (setup among them, and LVS on the corrected GDS) and fails
+equivalence and RTL match (the rewired slice scan inputs, and a constant flop
+at bit 47 of the egress capture), port buffers, shift-mode hold (-11.2 ps),
+clock-pin slew at TT and IR drop (VDD 2.48% and VSS 3.78% against 2.0%). Its
+DRC, mutants and faults had not finished when the session closed. The
+engine's idle power was not measured, because it needs the top's power run in
+the idle window. The slice's figures come
 from the flow and sign-off of commit `9270f56`, the top's and the flat figures
 from the run recorded in `runs/top-01-clock-tree.rst` (flow of commit
 `e2bc237`), and the bench figures from the current commit.
