@@ -20,11 +20,11 @@ TOP_ENV := DESIGN=$(TOP) FLOW_DIR=flow REPORT_DIR=$(TOP_DIR)/reports SDC=$(TOP_F
 TOP_STAMP := $(TOP_ENV) $(THREADS) $(DONT_USE_CELLS)
 
 # CLOCK
-# The spine's registers are balanced to the slices' registers, which the
-# slice's own tree reaches 267 to 341 ps (mean 302 ps) after its clock pin in
-# the routed and extracted slice at SS. Views written before the slice has a
-# tree carry no insertion: give 0 then.
-SLICE_INSERTION_PS ?= 302
+# The spine's registers are balanced to the slices' registers, which land
+# 237 ps (mean) after the slice's clock pin at SS, both in the routed and
+# extracted slice and in flat timing of the two levels. Views written before
+# the slice has a tree carry no insertion: give 0 then.
+SLICE_INSERTION_PS ?= 237
 
 # SCAN
 # The reset synchronizer stays out of the chains. Each chain leaves the spine

@@ -58,9 +58,15 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SLICE GRID
-# The slices bring their grid up as M6 pins. Only the V6 cuts to the top's M7 straps are added over them.
-define_pdn_grid -name slices -macro -cells rde_slice -voltage_domains CORE -halo {0 0 0 0} -grid_over_boundary
+# The slices bring their grid up as M6 pins, and draw 214 of the die's 226 mW. Over them the top routes no
+# signal on M7, so their own M7 straps come twice as dense as the spine's, a VDD/VSS pair every 2.7 um. At the
+# spine's 5.4 um pitch the VDD drop over the slices was 2.14%. With the dense pitch over the whole die, detailed
+# routing stalled at 42 spacing markers on M4 to M6, so the spine keeps its pitch. The halo reaches the die edge
+# and the channel, where the core grid would otherwise leave an M7 gap that pdngen cannot repair (PDN-0179).
+define_pdn_grid -name slices -macro -cells rde_slice -voltage_domains CORE -halo {0 1.6 0 1.6} -grid_over_boundary
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 1.9
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8} -cut_pitch 0.078
 
 pdngen -dont_add_pins
 

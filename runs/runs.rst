@@ -118,6 +118,15 @@ are estimates, because those models have typical timing only.
      - 0
      - 3,658 (flow)
      - top-02-grid-and-tree
+   * - top 4, M7 over the slices at 2.7 um, spine balanced to 237 ps
+     - final, GDS, sign-off, flat timing
+     - 0.0 (sign-off), 0.0 (flat)
+     - 0
+     - +9.5 (sign-off), +5.1 (flat)
+     - 0
+     - 0
+     - 3,647
+     - top-03-slice-grid
 
 The main sign-off figures of each level are kept in ``signoff.csv``, which
 ``signoff run --record`` writes and the sign-off's record check compares.

@@ -20,30 +20,24 @@ design review (`doc/design_review.rst`). Runs and their records are in
 
 ## Status
 
-**The slice is signed off; the top is not.** `signoff run signoff/rde_slice.toml`
-ends in SIGNOFF PASS with all 29 checks (5 not applicable), on the slice built
-by the flow of commit `84ff3ea` and recorded at commit `ba30af5`. The RTL is
-frozen at commit `4a68b73` (`runs/rtl-freeze.rst`). The slice is 143.3 by
-100.2 um (14,360 um2) and the top 329.7 by 211.6 um (69,752 um2).
+**Both levels pass sign-off; the design is not signed off.** `signoff run
+signoff/rde_slice.toml` ends in SIGNOFF PASS with all 29 checks (5 not
+applicable), on the slice built by the flow of commit `84ff3ea` and recorded
+at commit `ba30af5`. `signoff run signoff/rde_top.toml --record` ends in
+SIGNOFF PASS with 29 checks (5 not applicable) on top run 4, built by the flow
+of this commit (`runs/top-03-slice-grid.rst`, verdict lines in
+`runs/signoff-rde_top.txt`). The RTL is frozen at commit `4a68b73`
+(`runs/rtl-freeze.rst`). The slice is 143.3 by 100.2 um (14,360 um2) and the
+top 329.7 by 211.6 um (69,752 um2).
 
-The top is routed to GDS with no router marker. Its first whole sign-off run,
-on the build of commit `e0f1709`, ended in SIGNOFF OPEN with clock-pin slew
-(102 ps against 60) and IR drop open. The clock stage then took repeaters on
-long clock wires, and the top was rebuilt from its clock tree. The whole
-sign-off run of the rebuilt top (`signoff run signoff/rde_top.toml --record`,
-verdict lines in `runs/signoff-rde_top.txt`) ends in SIGNOFF OPEN: 28 checks
-pass, clocks, slack, DRC, LVS, equivalence and gate-level simulation among
-them, and IR drop is open.
+The design counts as signed off only when the own checks pass as well. These
+stay open, each in `signoff/pending` with its figure and cause:
 
-Open items, each in `signoff/pending` with its figure and cause:
-
-- Top IR drop: VDD 2.14% against 2.0% (VSS 1.99% passes), at the same point of
-  each slice.
-- Flat skew over both levels: 201 ps at SS against 100. The spine lands about
-  90 ps after the slices' registers, and the slices' own tree spreads its
-  flops over 74 ps.
-- Slice clock window (74 ps against 60) and slice utilization at placement
-  (47.8% against 54%).
+- Flat skew over both levels: 214 ps at SS and 97 ps at FF against 100. Each
+  slice spreads its sinks over 110 ps, and about twenty spine registers by the
+  south edge land up to 100 ps after the rest.
+- Slice clock window (110 ps over all sinks against 60) and slice utilization
+  at placement (47.8% against 54%).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -54,35 +48,40 @@ Open items, each in `signoff/pending` with its figure and cause:
 | slice setup at SS, 5% OCV | 0 ps | +15.9 ps | slice sign-off |
 | slice hold, every mode and corner | 0 ps | +5.1 ps at FF | slice sign-off |
 | slice IR drop, VDD and VSS | 0.5% | 0.35% and 0.33% | slice sign-off |
-| slice clock window, flops | 60 ps | 74 ps (267 to 341 ps from the pin, SS) | extracted slice, `runs/slice-05-eco` |
+| slice clock window, all sinks | 60 ps | 110 ps (SRAMs 344 to 373 ps, flops 385 to 455 ps, SS) | extracted slice, `runs/top-03-slice-grid` |
 | slice utilization at placement | 54% | 47.8% (53.0% after the tree, repair and ECO) | `make check-floorplan` |
-| top setup at SS and hold, every mode and corner | 0 ps | 0.0 ps and +3.4 ps | top sign-off, rebuilt top |
-| top clock-pin slew at TT | 60 ps | passes (102 ps before the repeaters) | top sign-off, rebuilt top |
-| top IR drop, VDD and VSS | 2.0% | 2.14% and 1.99% | top sign-off, both builds |
-| top DRC, LVS, equivalence, gate-level simulation | clean | clean | top sign-off, rebuilt top |
-| insertion, port to any sink, flat | 595 ps | 526 ps at SS, 313 ps at FF | `make flat-timing` |
-| skew, flat | 100 ps | 201 ps at SS, 91 ps at FF | `make flat-timing` |
+| top setup at SS and hold, every mode and corner | 0 ps | 0.0 ps and +9.5 ps | top sign-off, run 4 |
+| top clock-pin slew at TT | 60 ps | passes | top sign-off, run 4 |
+| top IR drop, VDD and VSS | 2.0% | 1.57% and 1.77% | top sign-off, run 4 |
+| top DRC, LVS, equivalence, gate-level simulation | clean | clean | top sign-off, run 4 |
+| insertion, port to any sink, flat | 595 ps | 591 ps at SS, 346 ps at FF | `make flat-timing`, run 4 |
+| skew, flat | 100 ps | 214 ps at SS, 97 ps at FF | `make flat-timing`, run 4 |
 | hold buffers | 10% of cell area | slice 5.6%, top 5.6% | `make hold-share` |
 | SLVT cells | 32% | slice 11.7%, top 14.9% | `make vt-share` |
 | idle standard-cell power | 15% of full load | 5.76% (3.63 of 63.0 mW) | `make idle-power` |
 | scan shift through every chain, flat routed netlists | all chains | 8 of 8 at each level | `make scan-shift` |
 | no unknown control output after reset (Icarus, four-state) | none | none | `make reset4` |
 
-The slice's figures and the own checks (flat timing, scan, shares,
-utilization, power) come from the build of commit `e0f1709`
-(`runs/slice-05-eco.rst`, `runs/top-02-grid-and-tree.rst`), and the figures
-marked "rebuilt top" from the top rebuilt with the clock stage of the current
-commit; the bench figures come from the current commit. Figures that rest on the
-SRAM models are estimates, because their timing views are typical only and
-their power is the planned 3.0 and 1.0 mW.
+The slice's figures come from the build of commit `84ff3ea`
+(`runs/slice-05-eco.rst`). The top's figures marked "run 4" and flat timing
+come from top run 4, built by the flow of this commit. The other own checks
+(scan, shares, utilization, idle power) come from the build of commit
+`e0f1709` (`runs/top-02-grid-and-tree.rst`) and were not run again on run 4.
+The bench figures come from the current commit. Figures that rest on the SRAM
+models are estimates, because their timing views are typical only and their
+power is the planned 3.0 and 1.0 mW.
 
 ## Known weaknesses
 
-- The own checks were not run again on the rebuilt top.
-- The slice's clock tree leaves its flops 74 ps apart (the plan allows 60),
-  and the SRAMs land 40 to 75 ps ahead of the flops' mean, not 20 to 40. With
-  the spine balanced to the slice's own insertion, read with an input driver
-  the top does not have, the flat skew is twice the limit at SS.
+- Scan shift, idle power, the hold-buffer and SLVT shares and the floorplan
+  check were not run again on top run 4.
+- The slice's clock tree spreads its sinks over 110 ps (the plan allows 60).
+  Its SRAMs land 40 to 75 ps ahead of the flops' mean, not 20 to 40, and they
+  cannot simply move later, because their read paths have only 16 to 60 ps of
+  setup slack.
+- The tree builder hangs about twenty spine registers by the south edge on a
+  leaf 170 um away, and the repeaters on that wire land them 100 ps late, 4 ps
+  inside the insertion limit.
 - The slice closes setup by 15.9 ps only after the ECO stage swaps 413 cells
   on near-critical paths to a faster flavour. The margin before the ECO was
   -13.2 ps.
