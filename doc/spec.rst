@@ -511,7 +511,9 @@ south slices is 8.1 um wide, which makes the top 329.7 by 211.6 um. ``ing_*`` en
 ``egr_*``, ``core_clk``, ``core_rst_n`` and ``scan_*`` sit on its south edge,
 so data flows from north to south through the spine. The top routes signals
 to M7, only M7 over the slices, and its grid joins the slices' M6 pins with
-M7 straps to M8 and M9, which carry power.
+M7 straps to M8 and M9, which carry power. The slices draw 214 of the die's
+226 mW, so over them the M7 straps come twice as dense as in the spine, a
+VDD/VSS pair every 2.7 um.
 
 Power
 -----

@@ -85,7 +85,18 @@ $(eval $(call slice_eco,eco,route))
 $(eval $(call slice_stage,eco,flow/eco.tcl,$(SLICE_DIR)/route.odb,$(SLICE_DIR)/eco_in.spef $(SLICE_FLOW_SDC) $(SLICE_SDC),$(call SLICE_ECO_SETTINGS,eco)))
 $(eval $(call slice_eco,eco2,eco))
 $(eval $(call slice_stage,eco2,flow/eco.tcl,$(SLICE_DIR)/eco.odb,$(SLICE_DIR)/eco2_in.spef $(SLICE_FLOW_SDC) $(SLICE_SDC),$(call SLICE_ECO_SETTINGS,eco2)))
-$(eval $(call slice_stage,final,flow/finish.tcl,$(SLICE_DIR)/eco2.odb,$(SLICE_FLOW_SDC) $(SLICE_SDC),SDC=$(SLICE_FLOW_SDC)))
+
+# CLOCK ECO
+# Delay buffers at the early leaves and at the SRAMs bring every sink of the
+# slice into one window (the plan's 60 ps, less 8 ps for the extraction),
+# and two more rounds repair what the moved clocks cost.
+$(eval $(call slice_eco,clock_eco,eco2))
+$(eval $(call slice_stage,clock_eco,flow/clock_eco.tcl,$(SLICE_DIR)/eco2.odb,$(SLICE_DIR)/clock_eco_in.spef $(SLICE_FLOW_SDC) $(SLICE_SDC),SDC=$(SLICE_FLOW_SDC) SPEF=$(SLICE_DIR)/clock_eco_in.spef TOP_ROUTING_LAYER=M6 CLOCK_WINDOW=52 SETUP_KEEP=10))
+$(eval $(call slice_eco,eco3,clock_eco))
+$(eval $(call slice_stage,eco3,flow/eco.tcl,$(SLICE_DIR)/clock_eco.odb,$(SLICE_DIR)/eco3_in.spef $(SLICE_FLOW_SDC) $(SLICE_SDC),$(call SLICE_ECO_SETTINGS,eco3)))
+$(eval $(call slice_eco,eco4,eco3))
+$(eval $(call slice_stage,eco4,flow/eco.tcl,$(SLICE_DIR)/eco3.odb,$(SLICE_DIR)/eco4_in.spef $(SLICE_FLOW_SDC) $(SLICE_SDC),$(call SLICE_ECO_SETTINGS,eco4)))
+$(eval $(call slice_stage,final,flow/finish.tcl,$(SLICE_DIR)/eco4.odb,$(SLICE_FLOW_SDC) $(SLICE_SDC),SDC=$(SLICE_FLOW_SDC)))
 
 $(SLICE_FINAL_NETLIST): $(SLICE_FINAL_ODB)
 

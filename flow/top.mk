@@ -21,10 +21,11 @@ TOP_STAMP := $(TOP_ENV) $(THREADS) $(DONT_USE_CELLS)
 
 # CLOCK
 # The spine's registers are balanced to the slices' registers, which land
-# 237 ps (mean) after the slice's clock pin at SS, both in the routed and
-# extracted slice and in flat timing of the two levels. Views written before
-# the slice has a tree carry no insertion: give 0 then.
-SLICE_INSERTION_PS ?= 237
+# 246 ps (mean) after the slice's clock pin at SS in the routed and extracted
+# slice. Flat timing of the two levels has read the same insertion as the
+# slice alone. Views written before the slice has a tree carry no insertion:
+# give 0 then.
+SLICE_INSERTION_PS ?= 246
 
 # SCAN
 # The reset synchronizer stays out of the chains. Each chain leaves the spine

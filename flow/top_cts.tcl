@@ -335,13 +335,96 @@ foreach net_name [concat [list $spine_registers_net] [lrange $tap_nets 0 3] [lra
   }
 }
 
-# The common target is the later of the slice registers and the latest spine group as built.
-set slice_arrival [mean_arrival $slice_pins]
-set target [expr {$slice_arrival + $::env(SLICE_INSERTION_PS)}]
-dict for {net_name pins} $groups {
-  set target [expr {max($target, [mean_arrival $pins])}]
+# OUTLIERS
+# The builder hangs a few registers by the south edge (the reset synchronizer, the egress's valid flags) on a
+# leaf up to 170 um away, and the repeaters on that wire land them 100 ps after the rest of their tree. Each
+# register more than 15 ps after its group's median gets a BUFx8 of its own beside it, fed from the level of
+# its tree that lands it nearest the median. Repeaters left without a load are removed.
+proc pin_arrival {pin} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {1e12 * [dict get $times core_clk slow]}]
 }
-puts [format "cts: slice pins at %.1f ps, target %.1f ps" $slice_arrival $target]
+
+proc upper_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+    return NULL
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
+proc remove_idle_repeaters {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} break
+    set inst [$driver getInst]
+    set input_net [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
+set outlier_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set outliers 0
+dict for {net_name pins} $groups {
+  set times [lsort -real [lmap pin $pins {pin_arrival $pin}]]
+  set median [lindex $times [expr {[llength $times] / 2}]]
+  foreach pin $pins {
+    set before [pin_arrival $pin]
+    if {$before < $median + 15.0} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set leaf_net [$iterm getNet]
+    set register [$iterm getInst]
+    set buffer [odb::dbInst_create $block $outlier_master clk_outlier_$outliers]
+    $buffer setLocation {*}[$register getLocation]
+    $buffer setPlacementStatus PLACED
+    set buffer_net [odb::dbNet_create $block clk_outlier_${outliers}_y]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm Y] connect $buffer_net
+    $iterm disconnect
+    $iterm connect $buffer_net
+    set best ""
+    set best_time 1e12
+    set net [upper_net $leaf_net]
+    while {$net ne "NULL"} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $net
+      estimate_parasitics -placement
+      set time [pin_arrival $pin]
+      if {abs($time - $median) < abs($best_time - $median)} {
+        set best $net
+        set best_time $time
+      }
+      if {$time < $median - 25.0} break
+      set net [upper_net $net]
+    }
+    if {$best eq ""} {
+      $iterm disconnect
+      $iterm connect $leaf_net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffer_net
+      continue
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $best
+    remove_idle_repeaters $leaf_net
+    estimate_parasitics -placement
+    # A level too early takes BUFx2 delay ahead of the new buffer.
+    for {set count 0} {$count < 4 && [pin_arrival $pin] < $median - 10.0} {incr count} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins [$buffer getName]/A] \
+        -location [lmap value [center $buffer] {expr {$value / 1000.0}}] -buffer_name clk_outlier_delay
+      estimate_parasitics -placement
+    }
+    puts [format "cts: %s from %.1f to %.1f ps on %s, median %.1f ps" [$register getName] $before \
+      [pin_arrival $pin] [$best getName] $median]
+    incr outliers
+  }
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+estimate_parasitics -placement
 
 # One buffer is measured first, the chain is sized from it, and then topped up once from the mean of all,
 # since the first buffer drives a lighter load than the others.
@@ -364,13 +447,28 @@ proc pad {net_name pins goal cell} {
     $net_name [llength $pins] $before [mean_arrival $pins] $added]
 }
 
-# Slice pins first, on their branch nets, then every group of registers. The slice pin is a heavy load, so
-# its chain uses BUFx8, where a BUFx2 alone added 190 ps.
+# Slice pins first, on their branch nets. The slice pin is a heavy load, so its chain uses BUFx8, where a
+# BUFx2 alone added 190 ps. A BUFx8 there adds about 27 ps, so a pin less than half of that ahead of the
+# latest slice pin keeps its place.
+set latest_slice 0.0
+foreach pin $slice_pins {
+  set latest_slice [expr {max($latest_slice, [mean_arrival [list $pin]])}]
+}
 foreach name $slices {
   set branch_net [[[[ord::get_db_block] findInst clk_branch[string index $name end]] findITerm Y] getNet]
-  pad [$branch_net getName] [list [sta::find_pin $name/core_clk]] [expr {$target - $::env(SLICE_INSERTION_PS)}] \
-    BUFx8_ASAP7_75t_L
+  set pin [sta::find_pin $name/core_clk]
+  if {[mean_arrival [list $pin]] < $latest_slice - 14.0} {
+    pad [$branch_net getName] [list $pin] $latest_slice BUFx8_ASAP7_75t_L
+  }
 }
+
+# Then every group of registers, to the slices' mean insertion or the latest group as built.
+set slice_arrival [mean_arrival $slice_pins]
+set target [expr {$slice_arrival + $::env(SLICE_INSERTION_PS)}]
+dict for {net_name pins} $groups {
+  set target [expr {max($target, [mean_arrival $pins])}]
+}
+puts [format "cts: slice pins at %.1f ps (mean), target %.1f ps" $slice_arrival $target]
 dict for {net_name pins} $groups {
   pad $net_name $pins $target BUFx2_ASAP7_75t_R
 }

@@ -127,6 +127,24 @@ are estimates, because those models have typical timing only.
      - 0
      - 3,647
      - top-03-slice-grid
+   * - slice 6, clock ECO for one window, two more ECO rounds
+     - final, GDS, views, sign-off
+     - +14.6 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0
+     - 2,642
+     - slice-06-clock-window
+   * - top 5, outliers re-hung, slice pins aligned, slice 6
+     - final, GDS, sign-off, flat timing
+     - 0.0 (flow), 0.0 (flat)
+     - 0
+     - +7.4 (flow), +5.0 (flat)
+     - 0
+     - 0
+     - 3,650
+     - top-04-clock-balance
 
 The main sign-off figures of each level are kept in ``signoff.csv``, which
 ``signoff run --record`` writes and the sign-off's record check compares.

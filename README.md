@@ -20,24 +20,24 @@ design review (`doc/design_review.rst`). Runs and their records are in
 
 ## Status
 
-**Both levels pass sign-off; the design is not signed off.** `signoff run
-signoff/rde_slice.toml` ends in SIGNOFF PASS with all 29 checks (5 not
-applicable), on the slice built by the flow of commit `84ff3ea` and recorded
-at commit `ba30af5`. `signoff run signoff/rde_top.toml --record` ends in
-SIGNOFF PASS with 29 checks (5 not applicable) on top run 4, built by the flow
-of this commit (`runs/top-03-slice-grid.rst`, verdict lines in
-`runs/signoff-rde_top.txt`). The RTL is frozen at commit `4a68b73`
+**Both levels pass sign-off, and every own check passes but two: the design
+is not signed off.** On the builds of this commit's flow (slice run 6, top run
+5), `signoff run signoff/rde_slice.toml --record` ends in SIGNOFF PASS with 28
+checks and `signoff run signoff/rde_top.toml --record` in SIGNOFF PASS with 29
+checks (verdict lines in `runs/signoff-rde_slice.txt` and
+`runs/signoff-rde_top.txt`, records `runs/slice-06-clock-window.rst` and
+`runs/top-04-clock-balance.rst`). Flat timing over both levels passes at SS
+and FF, with 77.6 ps of skew. The RTL is frozen at commit `4a68b73`
 (`runs/rtl-freeze.rst`). The slice is 143.3 by 100.2 um (14,360 um2) and the
 top 329.7 by 211.6 um (69,752 um2).
 
-The design counts as signed off only when the own checks pass as well. These
-stay open, each in `signoff/pending` with its figure and cause:
+Open, each in `signoff/pending` with its figure and cause:
 
-- Flat skew over both levels: 214 ps at SS and 97 ps at FF against 100. Each
-  slice spreads its sinks over 110 ps, and about twenty spine registers by the
-  south edge land up to 100 ps after the rest.
-- Slice clock window (110 ps over all sinks against 60) and slice utilization
-  at placement (47.8% against 54%).
+- Slice clock window: 72 ps over all sinks of a slice against the plan's 60.
+  The clock ECO reached 57.6 ps, and the Vt swaps of the next ECO round,
+  which also reach clock buffers on near-critical launch paths, pulled part
+  of it back.
+- Slice utilization at placement: 47.8% against 54%.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -45,46 +45,39 @@ stay open, each in `signoff/pending` with its figure and cause:
 | lanes per slice | 8 to 16 | 16 | bench |
 | ingress to egress latency | 20 cycles | 17 | bench `+test=latency` |
 | slice port to write-back of both halves | 8 cycles | 5 | `make wb-latency` |
-| slice setup at SS, 5% OCV | 0 ps | +15.9 ps | slice sign-off |
-| slice hold, every mode and corner | 0 ps | +5.1 ps at FF | slice sign-off |
-| slice IR drop, VDD and VSS | 0.5% | 0.35% and 0.33% | slice sign-off |
-| slice clock window, all sinks | 60 ps | 110 ps (SRAMs 344 to 373 ps, flops 385 to 455 ps, SS) | extracted slice, `runs/top-03-slice-grid` |
-| slice utilization at placement | 54% | 47.8% (53.0% after the tree, repair and ECO) | `make check-floorplan` |
-| top setup at SS and hold, every mode and corner | 0 ps | 0.0 ps and +9.5 ps | top sign-off, run 4 |
-| top clock-pin slew at TT | 60 ps | passes | top sign-off, run 4 |
-| top IR drop, VDD and VSS | 2.0% | 1.57% and 1.77% | top sign-off, run 4 |
-| top DRC, LVS, equivalence, gate-level simulation | clean | clean | top sign-off, run 4 |
-| insertion, port to any sink, flat | 595 ps | 591 ps at SS, 346 ps at FF | `make flat-timing`, run 4 |
-| skew, flat | 100 ps | 214 ps at SS, 97 ps at FF | `make flat-timing`, run 4 |
-| hold buffers | 10% of cell area | slice 5.6%, top 5.6% | `make hold-share` |
-| SLVT cells | 32% | slice 11.7%, top 14.9% | `make vt-share` |
-| idle standard-cell power | 15% of full load | 5.76% (3.63 of 63.0 mW) | `make idle-power` |
+| slice setup at SS, 5% OCV | 0 ps | +14.6 ps | slice sign-off, run 6 |
+| slice hold, every mode and corner | 0 ps | +5.0 ps at FF | slice sign-off, run 6 |
+| slice IR drop, VDD and VSS | 0.5% | 0.36% and 0.33% | slice sign-off, run 6 |
+| slice clock window, all sinks | 60 ps | 72 ps (SRAMs 391 to 406 ps, flops 384 to 457 ps, SS) | extracted slice, run 6 |
+| slice utilization at placement | 54% | 47.8% (53.4% in the final slice) | `make check-floorplan` |
+| top setup at SS and hold, every mode and corner | 0 ps | 0.0 ps and +7.4 ps | top sign-off, run 5 |
+| top clock-pin slew at TT | 60 ps | passes | top sign-off, run 5 |
+| top IR drop, VDD and VSS | 2.0% | 1.57% and 1.78% | top sign-off, run 5 |
+| top DRC, LVS, equivalence, gate-level simulation | clean | clean | top sign-off, run 5 |
+| insertion, port to any sink, flat | 595 ps | 520.9 ps at SS, 333.2 ps at FF | `make flat-timing`, run 5 |
+| skew, flat | 100 ps | 77.6 ps at SS, 72.7 ps at FF | `make flat-timing`, run 5 |
+| hold buffers | 10% of cell area | slice 5.8%, top 5.7% | `make hold-share` |
+| SLVT cells | 32% | slice 12.9%, top 14.6% | `make vt-share` |
+| idle standard-cell power | 15% of full load | 5.74% (3.79 of 66.0 mW) | `make idle-power` |
 | scan shift through every chain, flat routed netlists | all chains | 8 of 8 at each level | `make scan-shift` |
 | no unknown control output after reset (Icarus, four-state) | none | none | `make reset4` |
 
-The slice's figures come from the build of commit `84ff3ea`
-(`runs/slice-05-eco.rst`). The top's figures marked "run 4" and flat timing
-come from top run 4, built by the flow of this commit. The other own checks
-(scan, shares, utilization, idle power) come from the build of commit
-`e0f1709` (`runs/top-02-grid-and-tree.rst`) and were not run again on run 4.
-The bench figures come from the current commit. Figures that rest on the SRAM
-models are estimates, because their timing views are typical only and their
-power is the planned 3.0 and 1.0 mW.
+All layout figures and own checks come from slice run 6 and top run 5, built
+by the flow of this commit; `make reset4` and `make wb-latency` were run on
+its RTL and synthesized netlists, and the bench figures come from the current
+commit. Figures that rest on the SRAM models are estimates, because their
+timing views are typical only and their power is the planned 3.0 and 1.0 mW.
 
 ## Known weaknesses
 
-- Scan shift, idle power, the hold-buffer and SLVT shares and the floorplan
-  check were not run again on top run 4.
-- The slice's clock tree spreads its sinks over 110 ps (the plan allows 60).
-  Its SRAMs land 40 to 75 ps ahead of the flops' mean, not 20 to 40, and they
-  cannot simply move later, because their read paths have only 16 to 60 ps of
-  setup slack.
-- The tree builder hangs about twenty spine registers by the south edge on a
-  leaf 170 um away, and the repeaters on that wire land them 100 ps late, 4 ps
-  inside the insertion limit.
-- The slice closes setup by 15.9 ps only after the ECO stage swaps 413 cells
-  on near-critical paths to a faster flavour. The margin before the ECO was
-  -13.2 ps.
+- The slice's sinks span 72 ps, not 60. The SRAMs' read paths are the
+  slice's critical paths, so the clock ECO moves their capturing registers
+  with them, and the following Vt swaps reach clock buffers too. Keeping clock
+  cells out of those swaps is the next step.
+- The spine's clock stage re-hangs registers that the tree builder put on far
+  leaves, one BUFx8 each. This repairs a poor clustering after the fact.
+- The slice closes setup by 14.6 ps only after the ECO rounds swap near-critical
+  cells to a faster flavour (413 cells before the clock ECO, 554 after it).
 - Mutation testing passes its bars, but these mutants survive the bench: the
   clock-gate enables of the slice and the egress stuck at 1 (they change power
   alone, which no port shows), the order of a returned credit against the
