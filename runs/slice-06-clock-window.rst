@@ -18,9 +18,9 @@ extracted slice (150 ps of source latency included):
      - 384.6 ps
      - 454.5 ps
 
-The tree builder leaves its leaves unequal, and the SRAM buffers were sized to
-land 30 ps ahead of their capturing registers, which the SRAMs overshoot by up
-to 35 ps. The SRAMs cannot simply move later. Their read paths into
+The tree builder leaves its leaves unequal, and the SRAM buffers, sized at
+the clock stage to land 30 ps ahead of their capturing registers, land 30 to
+69 ps ahead in the extracted slice. The SRAMs cannot simply move later. Their read paths into
 ``u_lanes.write_row`` and ``u_scheduler.meta_update_q`` are the slice's
 critical paths (16 to 60 ps of setup slack at SS), so an SRAM that moves
 later takes that time from its read path unless its capturing registers move
