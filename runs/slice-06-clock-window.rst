@@ -90,6 +90,14 @@ near-critical path, and those paths start at the clock source, so 23 of the
 to keep clock cells out of the swaps in the rounds after the clock ECO, so
 that the read paths close on data-path cells alone.
 
+A trial of that step, outside the flow, ran one round of ``eco.tcl`` with
+every clock buffer and delay buffer skipped by name on the clock ECO's
+output, and extracted the result. It swapped 537 cells, routed 882 nets again,
+and left all sinks within 57.6 ps (399.2 to 456.8 ps), setup +0.5 ps at SS
+and hold +3.3 ps at FF in the flow's own extraction. Sign-off was not run on
+it, and the top was not rebuilt on it, so the flow keeps the swaps as they
+are for now.
+
 Sign-off of run 6 (``signoff run signoff/rde_slice.toml --record``, verdict
 lines in ``signoff-rde_slice.txt``) ends in SIGNOFF PASS with 28 checks:
 setup +14.6 ps at SS, hold +5.0 ps at FF, IR drop 0.36% on VDD and 0.33% on
