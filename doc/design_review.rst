@@ -127,7 +127,9 @@ four rows come from a second reading of the plan against the RTL as built.
      - ``+test=idle``, last two phases: 55 lone blocks to one slice, each
        completing its own slot 45 to 60 cycles after the last, with
        ``egr_ready`` low over seven results and 50 to 200 cycles more, and 19
-       blocks that fill the slice FIFO before the egress opens.
+       blocks that fill the slice FIFO before the egress opens. The slice
+       testbench's ``+test=stalls`` holds every result credit back for 100
+       to 600 cycles at the slice's own ports.
    * - Two blocks of one slice in one beat (slots 0 and 4) have different
        banks, and if the second started one edge after the first, half 1 of
        the first and half 0 of the second would need the same lanes and

@@ -43,6 +43,20 @@ proc faster_master {master} {
   return [[ord::get_db] findMaster ${base}_ASAP7_75t_[expr {$vt eq "R" ? "L" : "SL"}]]
 }
 
+# After the clock ECO has set every leaf's arrival, the cells that drive the
+# clock network keep their flavour (HOLD_CLOCK_CELLS = 1): a faster clock
+# buffer on a launch path would pull its leaf out of the slice's window.
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+set hold_clock_cells [expr {[info exists ::env(HOLD_CLOCK_CELLS)] && $::env(HOLD_CLOCK_CELLS)}]
+
 set swaps 0
 for {set round 0} {$round < 10} {incr round} {
   set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 \
@@ -52,6 +66,7 @@ for {set round 0} {$round < 10} {incr round} {
     foreach pin [[$end path] pins] {
       set inst [sta::sta_to_db_inst [sta::Pin_instance $pin]]
       if {$inst eq "NULL" || [dict exists $swapped [$inst getName]]} continue
+      if {$hold_clock_cells && [drives_clock $inst]} continue
       set faster [faster_master [$inst getMaster]]
       if {$faster eq "NULL"} continue
       $inst swapMaster $faster

@@ -80,11 +80,11 @@ $(SLICE_DIR)/$(1)_in.spef: $(SLICE_DIR)/$(1)_spef.inputs
 $(SLICE_DIR)/$(1).inputs: $(SLICE_DIR)/$(1)_in.spef
 endef
 
-SLICE_ECO_SETTINGS = SDC=$(SLICE_FLOW_SDC) SPEF=$(SLICE_DIR)/$(1)_in.spef TOP_ROUTING_LAYER=M6 SETUP_MARGIN=15 HOLD_MARGIN=5
+SLICE_ECO_SETTINGS = SDC=$(SLICE_FLOW_SDC) SPEF=$(SLICE_DIR)/$(1)_in.spef TOP_ROUTING_LAYER=M6 SETUP_MARGIN=15 HOLD_MARGIN=5 HOLD_CLOCK_CELLS=$(2)
 $(eval $(call slice_eco,eco,route))
-$(eval $(call slice_stage,eco,flow/eco.tcl,$(SLICE_DIR)/route.odb,$(SLICE_DIR)/eco_in.spef $(SLICE_FLOW_SDC) $(SLICE_SDC),$(call SLICE_ECO_SETTINGS,eco)))
+$(eval $(call slice_stage,eco,flow/eco.tcl,$(SLICE_DIR)/route.odb,$(SLICE_DIR)/eco_in.spef $(SLICE_FLOW_SDC) $(SLICE_SDC),$(call SLICE_ECO_SETTINGS,eco,0)))
 $(eval $(call slice_eco,eco2,eco))
-$(eval $(call slice_stage,eco2,flow/eco.tcl,$(SLICE_DIR)/eco.odb,$(SLICE_DIR)/eco2_in.spef $(SLICE_FLOW_SDC) $(SLICE_SDC),$(call SLICE_ECO_SETTINGS,eco2)))
+$(eval $(call slice_stage,eco2,flow/eco.tcl,$(SLICE_DIR)/eco.odb,$(SLICE_DIR)/eco2_in.spef $(SLICE_FLOW_SDC) $(SLICE_SDC),$(call SLICE_ECO_SETTINGS,eco2,0)))
 
 # CLOCK ECO
 # Delay buffers at the early leaves and at the SRAMs bring every sink of the
@@ -93,9 +93,9 @@ $(eval $(call slice_stage,eco2,flow/eco.tcl,$(SLICE_DIR)/eco.odb,$(SLICE_DIR)/ec
 $(eval $(call slice_eco,clock_eco,eco2))
 $(eval $(call slice_stage,clock_eco,flow/clock_eco.tcl,$(SLICE_DIR)/eco2.odb,$(SLICE_DIR)/clock_eco_in.spef $(SLICE_FLOW_SDC) $(SLICE_SDC),SDC=$(SLICE_FLOW_SDC) SPEF=$(SLICE_DIR)/clock_eco_in.spef TOP_ROUTING_LAYER=M6 CLOCK_WINDOW=52 SETUP_KEEP=10))
 $(eval $(call slice_eco,eco3,clock_eco))
-$(eval $(call slice_stage,eco3,flow/eco.tcl,$(SLICE_DIR)/clock_eco.odb,$(SLICE_DIR)/eco3_in.spef $(SLICE_FLOW_SDC) $(SLICE_SDC),$(call SLICE_ECO_SETTINGS,eco3)))
+$(eval $(call slice_stage,eco3,flow/eco.tcl,$(SLICE_DIR)/clock_eco.odb,$(SLICE_DIR)/eco3_in.spef $(SLICE_FLOW_SDC) $(SLICE_SDC),$(call SLICE_ECO_SETTINGS,eco3,1)))
 $(eval $(call slice_eco,eco4,eco3))
-$(eval $(call slice_stage,eco4,flow/eco.tcl,$(SLICE_DIR)/eco3.odb,$(SLICE_DIR)/eco4_in.spef $(SLICE_FLOW_SDC) $(SLICE_SDC),$(call SLICE_ECO_SETTINGS,eco4)))
+$(eval $(call slice_stage,eco4,flow/eco.tcl,$(SLICE_DIR)/eco3.odb,$(SLICE_DIR)/eco4_in.spef $(SLICE_FLOW_SDC) $(SLICE_SDC),$(call SLICE_ECO_SETTINGS,eco4,1)))
 $(eval $(call slice_stage,final,flow/finish.tcl,$(SLICE_DIR)/eco4.odb,$(SLICE_FLOW_SDC) $(SLICE_SDC),SDC=$(SLICE_FLOW_SDC)))
 
 $(SLICE_FINAL_NETLIST): $(SLICE_FINAL_ODB)

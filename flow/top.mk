@@ -21,11 +21,11 @@ TOP_STAMP := $(TOP_ENV) $(THREADS) $(DONT_USE_CELLS)
 
 # CLOCK
 # The spine's registers are balanced to the slices' registers, which land
-# 246 ps (mean) after the slice's clock pin at SS in the routed and extracted
+# 252 ps (mean) after the slice's clock pin at SS in the routed and extracted
 # slice. Flat timing of the two levels has read the same insertion as the
 # slice alone. Views written before the slice has a tree carry no insertion:
 # give 0 then.
-SLICE_INSERTION_PS ?= 246
+SLICE_INSERTION_PS ?= 252
 
 # SCAN
 # The reset synchronizer stays out of the chains. Each chain leaves the spine
@@ -75,6 +75,7 @@ $(eval $(call top_stage,place,flow/place_repair.tcl,$(TOP_DIR)/stitch.odb,$(TOP_
 $(eval $(call top_stage,cts,flow/top_cts.tcl,$(TOP_DIR)/place.odb,$(TOP_FLOW_SDC) $(TOP_SDC) $(TOP_SLICE_VIEWS),HOLD_MARGIN=15 SLICE_INSERTION_PS=$(SLICE_INSERTION_PS)))
 $(eval $(call top_stage,grt,flow/global_route.tcl,$(TOP_DIR)/cts.odb,$(TOP_FLOW_SDC) $(TOP_SDC) $(TOP_SLICE_VIEWS),HOLD_MARGIN=15))
 $(eval $(call top_stage,route,flow/detail_route.tcl,$(TOP_DIR)/grt.odb))
+
 $(eval $(call top_stage,final,flow/finish.tcl,$(TOP_DIR)/route.odb,$(TOP_FLOW_SDC) $(TOP_SDC) $(TOP_SLICE_VIEWS)))
 
 $(TOP_FINAL_NETLIST): $(TOP_FINAL_ODB)

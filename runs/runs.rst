@@ -145,6 +145,33 @@ are estimates, because those models have typical timing only.
      - 0
      - 3,650
      - top-04-clock-balance
+   * - slice 7, clock cells held in the ECO rounds after the clock ECO
+     - final, GDS, views, sign-off
+     - +11.2 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0
+     - 2,648
+     - slice-07-clock-cells-held
+   * - top 6, slice 7, spine balanced to 252 ps
+     - final, GDS, sign-off (slew fails), flat timing
+     - 0.0 (sign-off), 0.0 (flat)
+     - 0
+     - +7.8 (sign-off), +5.1 (flat)
+     - 0
+     - 0
+     - 3,645
+     - top-05-slice-07
+   * - top 6, slew-repair ECO round on the routed top
+     - ECO stopped in detailed route (DRT-1231)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not routed
+     - not reached
+     - top-05-slice-07
 
 The main sign-off figures of each level are kept in ``signoff.csv``, which
 ``signoff run --record`` writes and the sign-off's record check compares.

@@ -60,6 +60,22 @@ what = "unread_input"
 names = ["blk_data[47]"]
 reason = "bit 47 of a block is the sign of its BF16 scale, which the decoder ignores because a scale is a magnitude"
 
+# The slice driven at its own ports by an eager spine. The top holds ing_ready
+# low until every slice has returned its four block credits, so only this bench
+# sends blocks while those credits are still coming back.
+[[extra_bench]]
+top = "slice_tb"
+files = ["tb/rde_model.sv", "tests/slice_tb.sv"]
+plusargs = [
+  "+test=credits +seed=1",
+  "+test=credits +seed=2",
+  "+test=stalls +seed=3",
+  "+test=flush +seed=4",
+  "+test=pipeline +seed=5",
+  "+test=reset +seed=6",
+  "+test=reset +seed=7",
+]
+
 [power]
 workload = "test=$power_test"
 from_ns = "${power_test}_start_ns"

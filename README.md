@@ -20,23 +20,24 @@ design review (`doc/design_review.rst`). Runs and their records are in
 
 ## Status
 
-**Both levels pass sign-off, and every own check passes but two: the design
-is not signed off.** On the builds of this commit's flow (slice run 6, top run
-5), `signoff run signoff/rde_slice.toml --record` ends in SIGNOFF PASS with 28
-checks and `signoff run signoff/rde_top.toml --record` in SIGNOFF PASS with 29
-checks (verdict lines in `runs/signoff-rde_slice.txt` and
-`runs/signoff-rde_top.txt`, records `runs/slice-06-clock-window.rst` and
-`runs/top-04-clock-balance.rst`). Flat timing over both levels passes at SS
-and FF, with 77.6 ps of skew. The RTL is frozen at commit `4a68b73`
-(`runs/rtl-freeze.rst`). The slice is 143.3 by 100.2 um (14,360 um2) and the
-top 329.7 by 211.6 um (69,752 um2).
+**The slice passes sign-off and the top does not: the design is not signed
+off.** On the builds of this commit's flow (slice run 7, top run 6),
+`signoff run signoff/rde_slice.toml --record` ends in SIGNOFF PASS with 28
+checks, and `signoff run signoff/rde_top.toml --record` in SIGNOFF FAIL on
+slew alone, with the other 28 checks passing (verdict lines in
+`runs/signoff-rde_slice.txt` and `runs/signoff-rde_top.txt`, records
+`runs/slice-07-clock-cells-held.rst` and `runs/top-05-slice-07.rst`). Flat
+timing over both levels passes at SS and FF, with 77.7 ps of skew, and every
+slice now holds all its sinks within 57.5 ps. The RTL is frozen at commit
+`4a68b73` (`runs/rtl-freeze.rst`). The slice is 143.3 by 100.2 um
+(14,360 um2) and the top 329.7 by 211.6 um (69,752 um2).
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Slice clock window: 72 ps over all sinks of a slice against the plan's 60.
-  The clock ECO reached 57.6 ps, and the Vt swaps of the next ECO round,
-  which also reach clock buffers on near-critical launch paths, pulled part
-  of it back.
+- Top slew: one routed net (a BUFx10 into 105 loads) reaches 0.349 ns at SS
+  and 0.369 ns at FF against 0.32 ns, on 47 pins. A slew-repair ECO round on
+  the routed top stopped in detailed routing (DRT-1231) and is not in the
+  flow.
 - Slice utilization at placement: 47.8% against 54%.
 
 | target | limit | measured | source |
@@ -45,43 +46,50 @@ Open, each in `signoff/pending` with its figure and cause:
 | lanes per slice | 8 to 16 | 16 | bench |
 | ingress to egress latency | 20 cycles | 17 | bench `+test=latency` |
 | slice port to write-back of both halves | 8 cycles | 5 | `make wb-latency` |
-| slice setup at SS, 5% OCV | 0 ps | +14.6 ps | slice sign-off, run 6 |
-| slice hold, every mode and corner | 0 ps | +5.0 ps at FF | slice sign-off, run 6 |
-| slice IR drop, VDD and VSS | 0.5% | 0.36% and 0.33% | slice sign-off, run 6 |
-| slice clock window, all sinks | 60 ps | 72 ps (SRAMs 391 to 406 ps, flops 384 to 457 ps, SS) | extracted slice, run 6 |
-| slice utilization at placement | 54% | 47.8% (53.4% in the final slice) | `make check-floorplan` |
-| top setup at SS and hold, every mode and corner | 0 ps | 0.0 ps and +7.4 ps | top sign-off, run 5 |
-| top clock-pin slew at TT | 60 ps | passes | top sign-off, run 5 |
-| top IR drop, VDD and VSS | 2.0% | 1.57% and 1.78% | top sign-off, run 5 |
-| top DRC, LVS, equivalence, gate-level simulation | clean | clean | top sign-off, run 5 |
-| insertion, port to any sink, flat | 595 ps | 520.9 ps at SS, 333.2 ps at FF | `make flat-timing`, run 5 |
-| skew, flat | 100 ps | 77.6 ps at SS, 72.7 ps at FF | `make flat-timing`, run 5 |
-| hold buffers | 10% of cell area | slice 5.8%, top 5.7% | `make hold-share` |
-| SLVT cells | 32% | slice 12.9%, top 14.6% | `make vt-share` |
-| idle standard-cell power | 15% of full load | 5.74% (3.79 of 66.0 mW) | `make idle-power` |
+| slice setup at SS, 5% OCV | 0 ps | +11.2 ps | slice sign-off, run 7 |
+| slice hold, every mode and corner | 0 ps | +5.1 ps at FF | slice sign-off, run 7 |
+| slice IR drop, VDD and VSS | 0.5% | 0.35% and 0.32% | slice sign-off, run 7 |
+| slice clock window, all sinks | 60 ps | 57.5 ps (SRAMs 401 to 424 ps, flops 399 to 456 ps, SS) | extracted slice, run 7 |
+| slice utilization at placement | 54% | 47.8% (53.5% in the final slice) | `make check-floorplan` |
+| top setup at SS and hold, every mode and corner | 0 ps | 0.0 ps and +7.8 ps | top sign-off, run 6 |
+| top clock-pin slew at TT | 60 ps | passes | top sign-off, run 6 |
+| top data slew, every corner | 0.32 ns | 0.349 ns at SS, 0.369 ns at FF (one net, 47 pins) | top sign-off, run 6 |
+| top IR drop, VDD and VSS | 2.0% | 1.57% and 1.78% | top sign-off, run 6 |
+| top DRC, LVS, equivalence, gate-level simulation | clean | clean | top sign-off, run 6 |
+| insertion, port to any sink, flat | 595 ps | 508.5 ps at SS, 327.5 ps at FF | `make flat-timing`, run 6 |
+| skew, flat | 100 ps | 77.7 ps at SS, 66.7 ps at FF | `make flat-timing`, run 6 |
+| hold buffers | 10% of cell area | slice 6.1%, top 5.5% | `make hold-share` |
+| SLVT cells | 32% | slice 12.8%, top 14.6% | `make vt-share` |
+| idle standard-cell power | 15% of full load | 5.74% (3.79 of 66.0 mW), slice run 6 and top run 5 | `make idle-power` |
 | scan shift through every chain, flat routed netlists | all chains | 8 of 8 at each level | `make scan-shift` |
 | no unknown control output after reset (Icarus, four-state) | none | none | `make reset4` |
 
-All layout figures and own checks come from slice run 6 and top run 5, built
-by the flow of this commit; `make reset4` and `make wb-latency` were run on
+All layout figures and own checks come from slice run 7 and top run 6,
+built by the flow of this commit, except idle power, which was last measured
+on slice run 6 and top run 5. `make reset4` and `make wb-latency` were run on
 its RTL and synthesized netlists, and the bench figures come from the current
 commit. Figures that rest on the SRAM models are estimates, because their
 timing views are typical only and their power is the planned 3.0 and 1.0 mW.
 
 ## Known weaknesses
 
-- The slice's sinks span 72 ps, not 60. The SRAMs' read paths are the
-  slice's critical paths, so the clock ECO moves their capturing registers
-  with them, and the following Vt swaps reach clock buffers too. Keeping clock
-  cells out of those swaps is the next step.
+- The slice's sinks fit the plan's 60 ps window only by an ECO that moves
+  leaves with delay buffers after the tree, and the later ECO rounds must keep
+  every clock cell's flavour to hold it (57.5 ps).
+- The top has no ECO stage yet, and a net that routing pushes over the slew
+  limit is caught only at sign-off.
 - The spine's clock stage re-hangs registers that the tree builder put on far
   leaves, one BUFx8 each. This repairs a poor clustering after the fact.
-- The slice closes setup by 14.6 ps only after the ECO rounds swap near-critical
-  cells to a faster flavour (413 cells before the clock ECO, 554 after it).
-- Mutation testing passes its bars, but these mutants survive the bench: the
-  clock-gate enables of the slice and the egress stuck at 1 (they change power
-  alone, which no port shows), the order of a returned credit against the
-  clear's credits, and a constant bit in the scheduler's bank compare.
+- The slice closes setup by 11.2 ps only after the ECO rounds swap near-critical
+  cells to a faster flavour (413 cells before the clock ECO, 539 after it).
+- Mutation testing passes its bars, but these mutants survive the benches:
+  the clock-gate enables of the slice and the egress stuck at 1 (they change
+  power alone, which no port shows), and the first half address of a block's
+  row accesses inverted, which stores the halves swapped but consistently,
+  because the SRAM returns the old word during a write. The slice testbench
+  (`tests/slice_tb.sv`), which drives the slice at its own ports as an eager
+  spine, catches the lost-credit mutant that the top's bench cannot reach,
+  since the spine waits for every initial credit.
 - The senders' rules (one block per contributor, slot and round; a flush only
   with every job stopped) cannot be checked by the engine. The bench keeps
   them where a run says so and breaks the first on purpose elsewhere.
