@@ -203,9 +203,19 @@ result buffer in the spine (4).
      - ``res_credit`` is high for one cycle per entry that leaves the spine's
        result buffer.
 
+A flush marker is the flush's configuration word itself on ``blk_data``, so
+``blk_flush`` is its kind bit (``blk_data[63]``), and ``blk_mode``,
+``blk_expected`` and ``blk_exponent`` carry the job entry that the word writes.
+The slice reads only ``blk_flush`` of a marker. A marker takes a FIFO entry and
+returns its credit like a block, and it produces no result.
+
 After reset the spine holds no block credits and each slice holds 4 result
 credits. A slice returns its 4 block credits, one a cycle, when its metadata
-clear ends.
+clear ends: the clear writes the 256 metadata words one an edge, and the first
+credit leaves 259 cycles after the slice's ``rst_n`` rises (as the slice
+testbench counts). A FIFO credit takes precedence on a cycle that has both, so
+the last of the four may come later. The spine sends nothing before it holds a
+credit.
 
 Slice pipeline
 --------------
