@@ -172,6 +172,15 @@ are estimates, because those models have typical timing only.
      - not routed
      - not reached
      - top-05-slice-07
+   * - top 7, data nets split to 32 loads, slew repaired to 280 ps in the flow
+     - final, GDS, sign-off (pass), flat timing
+     - 0.0 (sign-off), 0.0 (flat)
+     - 0
+     - +9.5 (sign-off), +5.1 (flat)
+     - 0
+     - 0
+     - 3,669
+     - top-06-fanout
 
 The main sign-off figures of each level are kept in ``signoff.csv``, which
 ``signoff run --record`` writes and the sign-off's record check compares.

@@ -20,25 +20,22 @@ design review (`doc/design_review.rst`). Runs and their records are in
 
 ## Status
 
-**The slice passes sign-off and the top does not: the design is not signed
-off.** On the builds of this commit's flow (slice run 7, top run 6),
-`signoff run signoff/rde_slice.toml --record` ends in SIGNOFF PASS with 28
-checks, and `signoff run signoff/rde_top.toml --record` in SIGNOFF FAIL on
-slew alone, with the other 28 checks passing (verdict lines in
-`runs/signoff-rde_slice.txt` and `runs/signoff-rde_top.txt`, records
-`runs/slice-07-clock-cells-held.rst` and `runs/top-05-slice-07.rst`). Flat
-timing over both levels passes at SS and FF, with 77.7 ps of skew, and every
-slice now holds all its sinks within 57.5 ps. The RTL is frozen at commit
-`4a68b73` (`runs/rtl-freeze.rst`). The slice is 143.3 by 100.2 um
-(14,360 um2) and the top 329.7 by 211.6 um (69,752 um2).
+**Both levels pass sign-off; one own check, slice utilization at placement,
+is open.** On the builds of this commit's flow (slice run
+7, top run 7), `signoff run signoff/rde_slice.toml --record` ends in SIGNOFF
+PASS with 28 checks and `signoff run signoff/rde_top.toml --record` in
+SIGNOFF PASS with 29 checks (verdict lines in `runs/signoff-rde_slice.txt` and
+`runs/signoff-rde_top.txt`, records `runs/slice-07-clock-cells-held.rst` and
+`runs/top-06-fanout.rst`). Flat timing over both levels passes at SS and FF,
+with 76.7 ps of skew, and every slice holds all its sinks within 57.5 ps. The
+RTL is frozen at commit `4a68b73` (`runs/rtl-freeze.rst`). The slice is 143.3
+by 100.2 um (14,360 um2) and the top 329.7 by 211.6 um (69,752 um2).
 
-Open, each in `signoff/pending` with its figure and cause:
+Open, in `signoff/pending` with its figure and cause:
 
-- Top slew: one routed net (a BUFx10 into 105 loads) reaches 0.349 ns at SS
-  and 0.369 ns at FF against 0.32 ns, on 47 pins. A slew-repair ECO round on
-  the routed top stopped in detailed routing (DRT-1231) and is not in the
-  flow.
-- Slice utilization at placement: 47.8% against 54%.
+- Slice utilization at placement: 47.8% against 54% (53.5% in the final
+  slice). The outline was fixed at RTL freeze; the metadata macro stands
+  upright for pin access, and the strip beside it adds free area.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -51,24 +48,23 @@ Open, each in `signoff/pending` with its figure and cause:
 | slice IR drop, VDD and VSS | 0.5% | 0.35% and 0.32% | slice sign-off, run 7 |
 | slice clock window, all sinks | 60 ps | 57.5 ps (SRAMs 401 to 424 ps, flops 399 to 456 ps, SS) | extracted slice, run 7 |
 | slice utilization at placement | 54% | 47.8% (53.5% in the final slice) | `make check-floorplan` |
-| top setup at SS and hold, every mode and corner | 0 ps | 0.0 ps and +7.8 ps | top sign-off, run 6 |
-| top clock-pin slew at TT | 60 ps | passes | top sign-off, run 6 |
-| top data slew, every corner | 0.32 ns | 0.349 ns at SS, 0.369 ns at FF (one net, 47 pins) | top sign-off, run 6 |
-| top IR drop, VDD and VSS | 2.0% | 1.57% and 1.78% | top sign-off, run 6 |
-| top DRC, LVS, equivalence, gate-level simulation | clean | clean | top sign-off, run 6 |
-| insertion, port to any sink, flat | 595 ps | 508.5 ps at SS, 327.5 ps at FF | `make flat-timing`, run 6 |
-| skew, flat | 100 ps | 77.7 ps at SS, 66.7 ps at FF | `make flat-timing`, run 6 |
-| hold buffers | 10% of cell area | slice 6.1%, top 5.5% | `make hold-share` |
-| SLVT cells | 32% | slice 12.8%, top 14.6% | `make vt-share` |
-| idle standard-cell power | 15% of full load | 5.74% (3.79 of 66.0 mW), slice run 6 and top run 5 | `make idle-power` |
+| top setup at SS and hold, every mode and corner | 0 ps | 0.0 ps and +9.5 ps | top sign-off, run 7 |
+| top clock-pin slew at TT | 60 ps | passes | top sign-off, run 7 |
+| top data slew, every corner | 0.32 ns | 0.2725 ns at SS | top sign-off, run 7 |
+| top IR drop, VDD and VSS | 2.0% | 1.57% and 1.78% | top sign-off, run 7 |
+| top DRC, LVS, equivalence, gate-level simulation | clean | clean | top sign-off, run 7 |
+| insertion, port to any sink, flat | 595 ps | 508.6 ps at SS, 321.3 ps at FF | `make flat-timing`, run 7 |
+| skew, flat | 100 ps | 76.7 ps at SS, 59.1 ps at FF | `make flat-timing`, run 7 |
+| hold buffers | 10% of cell area | slice 6.1%, top 6.0% | `make hold-share` |
+| SLVT cells | 32% | slice 12.8%, top 14.3% | `make vt-share` |
+| idle standard-cell power | 15% of full load | 5.72% (3.77 of 65.9 mW) | `make idle-power` |
 | scan shift through every chain, flat routed netlists | all chains | 8 of 8 at each level | `make scan-shift` |
 | no unknown control output after reset (Icarus, four-state) | none | none | `make reset4` |
 
-All layout figures and own checks come from slice run 7 and top run 6,
-built by the flow of this commit, except idle power, which was last measured
-on slice run 6 and top run 5. `make reset4` and `make wb-latency` were run on
-its RTL and synthesized netlists, and the bench figures come from the current
-commit. Figures that rest on the SRAM models are estimates, because their
+All layout figures and own checks come from slice run 7 and top run 7,
+built by the flow of this commit. `make reset4` and `make wb-latency` were run
+on its RTL and synthesized netlists, and the bench figures come from the
+current commit. Figures that rest on the SRAM models are estimates, because their
 timing views are typical only and their power is the planned 3.0 and 1.0 mW.
 
 ## Known weaknesses
@@ -76,8 +72,11 @@ timing views are typical only and their power is the planned 3.0 and 1.0 mW.
 - The slice's sinks fit the plan's 60 ps window only by an ECO that moves
   leaves with delay buffers after the tree, and the later ECO rounds must keep
   every clock cell's flavour to hold it (57.5 ps).
-- The top has no ECO stage yet, and a net that routing pushes over the slew
-  limit is caught only at sign-off.
+- The top has no ECO stage, and a net that routing pushes over a limit is
+  caught only at sign-off. The top's flow caps data nets at 32 loads and
+  repairs slew against 280 ps, since a 105-load net of run 6 routed to
+  0.363 ns where the placement estimate read 0.156 ns; the worst routed slew
+  of run 7 is 0.2725 ns against 0.32 ns.
 - The spine's clock stage re-hangs registers that the tree builder put on far
   leaves, one BUFx8 each. This repairs a poor clustering after the fact.
 - The slice closes setup by 11.2 ps only after the ECO rounds swap near-critical
