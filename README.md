@@ -20,16 +20,21 @@ design review (`doc/design_review.rst`). Runs and their records are in
 
 ## Status
 
-**Both levels pass sign-off; one own check, slice utilization at placement,
-is open.** On the builds of this commit's flow (slice run
-7, top run 7), `signoff run signoff/rde_slice.toml --record` ends in SIGNOFF
-PASS with 28 checks and `signoff run signoff/rde_top.toml --record` in
-SIGNOFF PASS with 29 checks (verdict lines in `runs/signoff-rde_slice.txt` and
+**Both levels end in SIGNOFF PASS, but the design is not signed off: one of
+the project's own checks, slice utilization at placement, misses its target.**
+On the builds of this commit's flow (slice run 7, top run 7),
+`signoff run signoff/rde_slice.toml --record` ends in SIGNOFF PASS with 28
+checks and `signoff run signoff/rde_top.toml --record` in SIGNOFF PASS with 29
+checks (verdict lines in `runs/signoff-rde_slice.txt` and
 `runs/signoff-rde_top.txt`, records `runs/slice-07-clock-cells-held.rst` and
-`runs/top-06-fanout.rst`). Flat timing over both levels passes at SS and FF,
-with 76.7 ps of skew, and every slice holds all its sinks within 57.5 ps. The
-RTL is frozen at commit `4a68b73` (`runs/rtl-freeze.rst`). The slice is 143.3
-by 100.2 um (14,360 um2) and the top 329.7 by 211.6 um (69,752 um2).
+`runs/top-06-fanout.rst`). The slice's sign-off, run again without `--record`
+on the same build, passed all 29 checks, its record check among them. These
+builds are incremental: each stage reran when its inputs' content changed.
+`make signoff` from an empty build folder has not been completed on this
+commit. Flat timing over both levels passes at SS and FF, with 76.7 ps of
+skew, and every slice holds all its sinks within 57.5 ps. The RTL is frozen at
+commit `4a68b73` (`runs/rtl-freeze.rst`). The slice is 143.3 by 100.2 um
+(14,360 um2) and the top 329.7 by 211.6 um (69,752 um2).
 
 Open, in `signoff/pending` with its figure and cause:
 
