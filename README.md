@@ -30,8 +30,11 @@ checks (verdict lines in `runs/signoff-rde_slice.txt` and
 `runs/top-06-fanout.rst`). The slice's sign-off, run again without `--record`
 on the same build, passed all 29 checks, its record check among them. These
 builds are incremental: each stage reran when its inputs' content changed.
-`make signoff` from an empty build folder has not been completed on this
-commit. Flat timing over both levels passes at SS and FF, with 76.7 ps of
+`make signoff` from an empty build folder was started on this commit and
+had not finished when this was written: it rebuilt the slice byte for byte
+(every database from synthesis to the final slice, and its views) and the top
+byte for byte through placement, but the top's clock stage came out one cell
+different (see Known weaknesses). Flat timing over both levels passes at SS and FF, with 76.7 ps of
 skew, and every slice holds all its sinks within 57.5 ps. The RTL is frozen at
 commit `4a68b73` (`runs/rtl-freeze.rst`). The slice is 143.3 by 100.2 um
 (14,360 um2) and the top 329.7 by 211.6 um (69,752 um2).
@@ -73,6 +76,13 @@ current commit. Figures that rest on the SRAM models are estimates, because thei
 timing views are typical only and their power is the planned 3.0 and 1.0 mW.
 
 ## Known weaknesses
+
+- The top's clock stage does not repeat exactly at its pinned thread count.
+  From the same placed database and inputs, a rebuild clustered three of the
+  small subtrees under the H-tree's taps differently (69 against 70 sinks on
+  one, 6 against 7 dummy loads), and the stage ended with 25,824 cells against
+  25,821. The cause inside the tree builder was not found. A rebuilt top can
+  therefore differ from top run 7, whose sign-off setup slack is 0.0 ps.
 
 - The slice's sinks fit the plan's 60 ps window only by an ECO that moves
   leaves with delay buffers after the tree, and the later ECO rounds must keep
