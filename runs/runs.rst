@@ -181,6 +181,15 @@ are estimates, because those models have typical timing only.
      - 0
      - 3,669
      - top-06-fanout
+   * - clean rebuild of both levels (``make signoff``), top run 7's flow
+     - final, GDS, views, sign-off of both levels (pass), own checks
+     - 0.0 (top sign-off), +11.2 (slice)
+     - 0
+     - +9.3 (top sign-off), +5.1 (slice)
+     - 0
+     - 0
+     - 3,670 (top), 2,648 (slice)
+     - clean-01-make-signoff
 
 The main sign-off figures of each level are kept in ``signoff.csv``, which
 ``signoff run --record`` writes and the sign-off's record check compares.

@@ -30,12 +30,12 @@ checks (verdict lines in `runs/signoff-rde_slice.txt` and
 `runs/top-06-fanout.rst`). The slice's sign-off, run again without `--record`
 on the same build, passed all 29 checks, its record check among them. These
 builds are incremental: each stage reran when its inputs' content changed.
-`make signoff` from an empty build folder was started on this commit and
-had not finished when this was written: it rebuilt the slice byte for byte
-(every database from synthesis to the final slice, and its views) and the top
-byte for byte through placement, but the top's clock stage came out one cell
-different (see Known weaknesses). Flat timing over both levels passes at SS and FF, with 76.7 ps of
-skew, and every slice holds all its sinks within 57.5 ps. The RTL is frozen at
+`make signoff` from an empty build folder, on commit `9e9dbb0` with the same
+flow, rebuilt the slice byte for byte and ended in SIGNOFF PASS at both levels
+(top setup 0.0 ps, hold +9.3 ps), with every own check passing except the
+listed slice utilization (`runs/clean-01-make-signoff.rst`); its top differs
+from run 7 by the clock stage (see Known weaknesses). Flat timing over both
+levels passes at SS and FF, with 76.7 ps of skew, and every slice holds all its sinks within 57.5 ps. The RTL is frozen at
 commit `4a68b73` (`runs/rtl-freeze.rst`). The slice is 143.3 by 100.2 um
 (14,360 um2) and the top 329.7 by 211.6 um (69,752 um2).
 
