@@ -29,7 +29,7 @@ CHECK_FLOORPLAN_LEVELS ?= slice top
 VT_LIMIT_PCT := 32
 HOLD_LIMIT_PCT := 10
 
-.PHONY: reset4 wb-latency scan-shift vt-share hold-share idle-power check-floorplan
+.PHONY: reset4 wb-latency scan-shift vt-share hold-share idle-power check-floorplan maps faults
 
 reset4:
 	scripts/reset4.sh $(CHECKS_BUILD)/reset4 $(TOP_SYNTH) $(SLICE_SYNTH) $(RESET4_NETLISTS)
@@ -68,6 +68,28 @@ check-floorplan:
 	  LEVEL=$$level ODB=$$odb SIGNAL_TOP_LAYER=$$layer \
 	    $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	done; exit $$status
+
+# FAULTS
+# Each own check run once on a deliberately broken input, which it must fail.
+faults:
+	scripts/faults/run_faults.sh $(CHECKS_BUILD)/faults
+
+# MAPS
+# The placed slice's density map and its global route's congestion map, as
+# PNG pictures for the run records (generated; see scripts/maps.tcl).
+SLICE_GRT_ODB ?= $(SLICE_BUILD)/grt.odb
+MAPS_OUT ?= runs
+
+maps:
+	@mkdir -p $(CHECKS_BUILD)/maps
+	@for map in density congestion; do \
+	  MAP=$$map PLACED_ODB=$(SLICE_PLACED_ODB) ROUTED_ODB=$(SLICE_GRT_ODB) OUT_DIR=$(CHECKS_BUILD)/maps \
+	    SIGNAL_TOP_LAYER=$(SLICE_SIGNAL_TOP) $(OPENROAD) scripts/maps.tcl > $(CHECKS_BUILD)/maps/$$map.log 2>&1 \
+	    || { tail -5 $(CHECKS_BUILD)/maps/$$map.log; exit 1; }; \
+	  grep -E "^$$map:" $(CHECKS_BUILD)/maps/$$map.log || exit 1; \
+	done
+	python3 scripts/maps.py $(CHECKS_BUILD)/maps rde_slice 70
+	cp $(CHECKS_BUILD)/maps/rde_slice_density.png $(CHECKS_BUILD)/maps/rde_slice_congestion.png $(MAPS_OUT)/
 
 print-%:
 	@echo $($*)

@@ -91,6 +91,60 @@ if {$level eq "slice"} {
   check utilization [expr {abs($utilization - 54.0) <= 1.0}] \
     [format "%.2f%% (%.1f um2 cells, %.1f um2 core, %.1f um2 macros), wanted 54 +- 1" \
       $utilization $cell_area $core_area $macro_area]
+
+  # REGION DENSITY
+  # The regions of the specification's floorplan, found from the macros:
+  # channel k between bank 0 macro k and bank 1 macro k, the control band
+  # under the macro row, and the east column beside the last bank macro
+  # less the metadata macro. A cell counts where its centre lies.
+  set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  set row_bottom [$core yMax]
+  set east_edge [$core xMin]
+  set regions {}
+  foreach k {0 1 2} {
+    set left [[$block findInst u_bank0_ram$k.u_macro] getBBox]
+    set right [[$block findInst u_bank1_ram$k.u_macro] getBBox]
+    lappend regions "channel $k" [list [$left xMax] [$left yMin] [$right xMin] [$core yMax]]
+    set row_bottom [expr {min($row_bottom, [$left yMin], [$right yMin])}]
+    set east_edge [expr {max($east_edge, [$right xMax])}]
+  }
+  set meta [[$block findInst u_meta_ram.u_macro] getBBox]
+  lappend regions "control band" [list [$core xMin] [$core yMin] [$meta xMin] $row_bottom]
+  lappend regions "east column" [list $east_edge $row_bottom [$core xMax] [$core yMax]]
+  foreach {name box} $regions {
+    set region_cells($name) 0.0
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if {[$master isBlock] || ![string match CORE* $type] ||
+        $type in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach {name region} $regions {
+      lassign $region x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        set region_cells($name) [expr {$region_cells($name) + [um [$master getWidth]] * [um [$master getHeight]]}]
+        break
+      }
+    }
+  }
+  foreach {name region} $regions {
+    lassign $region x0 y0 x1 y1
+    set free [expr {[um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]]}]
+    foreach inst $macros {
+      set box [$inst getBBox]
+      set dx [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+      set dy [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+      if {$dx > 0 && $dy > 0} {
+        set free [expr {$free - [um $dx] * [um $dy]}]
+      }
+    }
+    set density [expr {$free > 0 ? 100.0 * $region_cells($name) / $free : 1000.0}]
+    check "density $name" [expr {$density <= 70.0}] \
+      [format "%.1f%% (%.1f um2 cells in %.1f um2), wanted 70 at most" $density $region_cells($name) $free]
+  }
 }
 
 # SEAMS

@@ -126,6 +126,8 @@ OpenROAD flow scripts' ASAP7 platform in `$FLOW_HOME`, and the sign-off command
 | `signoff run signoff/NAME.toml --record` | a level's sign-off, writing its main figures to `runs/signoff.csv` for the record check |
 | `make flat-timing` | flat timing over both levels at SS and FF, with insertion and skew per slice and SRAM group |
 | `make reset4`, `make wb-latency`, `make scan-shift`, `make vt-share`, `make hold-share`, `make idle-power`, `make check-floorplan` | the own checks of what `signoff` does not measure |
+| `make faults` | each own check once on a deliberately broken input, which it must fail (`runs/own-checks-faults.rst`) |
+| `make maps` | the placed slice's density map and its global route's congestion map, as pictures in `runs/` |
 
 Make `build/` a link to a folder outside the checkout before a long run. A
 stage reruns when the content of its inputs changes.
