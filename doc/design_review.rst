@@ -54,9 +54,11 @@ four rows come from a second reading of the plan against the RTL as built.
      - Macros in a row along the north edge, a control band under all three
        channels, the encoder's per-element work in the channels, regions sized
        at no more than 70% local density, 54% overall.
-     - Floorplan check (``make check-floorplan``) and the region sizes
-       derived in the specification. No density or congestion map was
-       committed.
+     - Floorplan check (``make check-floorplan``: utilization and the
+       density of each channel, the control band and the east column); the
+       placed slice's density and congestion maps of run 7 (``make maps``,
+       ``runs/rde_slice_density.png`` and ``runs/rde_slice_congestion.png``).
+       The 54% itself is still open (``runs/slice-08-outline-trial``).
    * - The first-contribution select came from the metadata macro and went in
        series with the 19-bit add, about 120 ps short at SS.
      - serious

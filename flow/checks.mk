@@ -29,7 +29,7 @@ CHECK_FLOORPLAN_LEVELS ?= slice top
 VT_LIMIT_PCT := 32
 HOLD_LIMIT_PCT := 10
 
-.PHONY: reset4 wb-latency scan-shift vt-share hold-share idle-power check-floorplan maps faults
+.PHONY: reset4 wb-latency scan-shift vt-share hold-share idle-power check-floorplan maps faults slice-window
 
 reset4:
 	scripts/reset4.sh $(CHECKS_BUILD)/reset4 $(TOP_SYNTH) $(SLICE_SYNTH) $(RESET4_NETLISTS)
@@ -73,6 +73,18 @@ check-floorplan:
 # Each own check run once on a deliberately broken input, which it must fail.
 faults:
 	scripts/faults/run_faults.sh $(CHECKS_BUILD)/faults
+
+# SLICE CLOCK WINDOW
+# Every flop and SRAM clock pin of the routed slice inside the plan's window,
+# from the slice's own extraction at SS.
+SLICE_WINDOW_PS := 60
+SLICE_FINAL_SPEF ?= $(SLICE_BUILD)/final.spef
+
+slice-window:
+	@NETLIST=$(SLICE_FINAL_NETLIST) SPEF=$(SLICE_FINAL_SPEF) SDC=constraints/rde_slice_func.sdc \
+	  LIBS="$(LIBS_SLOW)" WINDOW_PS=$(SLICE_WINDOW_PS) \
+	  sta -no_init -no_splash -exit scripts/clock_window.tcl 2>&1 | grep '^clock_window'; \
+	  test "$${PIPESTATUS[0]}" = 0
 
 # MAPS
 # The placed slice's density map and its global route's congestion map, as

@@ -53,6 +53,17 @@ and prints the expected miss. All nine were caught::
        the slice (the script's judgement only; the power runs themselves are
        not repeated on a broken netlist)
 
+``make slice-window`` (the routed slice's clock window, added later) was
+not given a made-up input: it failed on the first database of slice run 8,
+a real one (``runs/slice-08-outline-trial``)::
+
+  clock_window: 2143 flops 253.9 to 388.1 ps (mean 283.4), 7 SRAMs 252.7 to 273.9 ps
+  clock_window: earliest u_bank1_ram2.u_macro/clk, latest u_lanes.operand_mode$_DFFE_PP_/CLK
+  clock_window: FAIL, window 135.4 ps, limit 60 ps
+
+and passes on slice run 7 at 57.5 ps. That database is not kept in the
+repository, so ``make faults`` does not repeat this case.
+
 The idle-power case tests the script's reading and its limit, not a broken
 design: a real fault, the slice's root clock gate held open
 (``scripts/faults/idle_gate_open.patch``), changes the netlist, and its power

@@ -190,6 +190,15 @@ are estimates, because those models have typical timing only.
      - 0
      - 3,670 (top), 2,648 (slice)
      - clean-01-make-signoff
+   * - slice 8, outline at 54% utilization (trial, not adopted)
+     - final (flow only), clock window 135.4 ps against 60
+     - -5.0 (flow)
+     - -5.0
+     - +5.1 (flow)
+     - 0
+     - 0
+     - 2,666
+     - slice-08-outline-trial
 
 The main sign-off figures of each level are kept in ``signoff.csv``, which
 ``signoff run --record`` writes and the sign-off's record check compares.

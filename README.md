@@ -43,7 +43,12 @@ Open, in `signoff/pending` with its figure and cause:
 
 - Slice utilization at placement: 47.8% against 54% (53.5% in the final
   slice). The outline was fixed at RTL freeze; the metadata macro stands
-  upright for pin access, and the strip beside it adds free area.
+  upright for pin access, and the strip beside it adds free area. A trial
+  outline of 139.3 by 98.9 um (slice run 8, `runs/slice-08-outline-trial.rst`)
+  placed at 54.4% with every region under 60% and routed clean, but the clock
+  ECO after routing rerouted the tree's nets with detours in the denser
+  slice: its clock window came out at 135.4 ps against 60 ps and its setup at
+  -5.0 ps, so it was not adopted and no top was built on it.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -54,8 +59,9 @@ Open, in `signoff/pending` with its figure and cause:
 | slice setup at SS, 5% OCV | 0 ps | +11.2 ps | slice sign-off, run 7 |
 | slice hold, every mode and corner | 0 ps | +5.1 ps at FF | slice sign-off, run 7 |
 | slice IR drop, VDD and VSS | 0.5% | 0.35% and 0.32% | slice sign-off, run 7 |
-| slice clock window, all sinks | 60 ps | 57.5 ps (SRAMs 401 to 424 ps, flops 399 to 456 ps, SS) | extracted slice, run 7 |
+| slice clock window, all sinks | 60 ps | 57.5 ps (SRAMs 251 to 274 ps, flops 249 to 306 ps from the slice's clock pin, SS) | `make slice-window`, run 7 |
 | slice utilization at placement | 54% | 47.8% (53.5% in the final slice) | `make check-floorplan` |
+| slice region density at placement | 70% | channels 41.8 to 48.8%, control band 49.3%, east column 50.8% | `make check-floorplan`, run 7 |
 | top setup at SS and hold, every mode and corner | 0 ps | 0.0 ps and +9.5 ps | top sign-off, run 7 |
 | top clock-pin slew at TT | 60 ps | passes | top sign-off, run 7 |
 | top data slew, every corner | 0.32 ns | 0.2725 ns at SS | top sign-off, run 7 |
@@ -68,6 +74,11 @@ Open, in `signoff/pending` with its figure and cause:
 | idle standard-cell power | 15% of full load | 5.72% (3.77 of 65.9 mW) | `make idle-power` |
 | scan shift through every chain, flat routed netlists | all chains | 8 of 8 at each level | `make scan-shift` |
 | no unknown control output after reset (Icarus, four-state) | none | none | `make reset4` |
+
+The placed slice's density and congestion maps of run 7 are
+`runs/rde_slice_density.png` and `runs/rde_slice_congestion.png` (`make maps`;
+0 global-route overflow, 49 of 1,156 density bins over 70%), and each own
+check has been seen to fail on a broken input (`runs/own-checks-faults.rst`).
 
 All layout figures and own checks come from slice run 7 and top run 7,
 built by the flow of this commit. `make reset4` and `make wb-latency` were run
@@ -126,6 +137,7 @@ OpenROAD flow scripts' ASAP7 platform in `$FLOW_HOME`, and the sign-off command
 | `signoff run signoff/NAME.toml --record` | a level's sign-off, writing its main figures to `runs/signoff.csv` for the record check |
 | `make flat-timing` | flat timing over both levels at SS and FF, with insertion and skew per slice and SRAM group |
 | `make reset4`, `make wb-latency`, `make scan-shift`, `make vt-share`, `make hold-share`, `make idle-power`, `make check-floorplan` | the own checks of what `signoff` does not measure |
+| `make slice-window` | the routed slice's clock window at SS against the plan's 60 ps |
 | `make faults` | each own check once on a deliberately broken input, which it must fail (`runs/own-checks-faults.rst`) |
 | `make maps` | the placed slice's density map and its global route's congestion map, as pictures in `runs/` |
 
