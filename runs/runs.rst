@@ -199,6 +199,15 @@ are estimates, because those models have typical timing only.
      - 0
      - 2,666
      - slice-08-outline-trial
+   * - slice 8, second trial: delay chains on the buffers' output sides, two clock ECO passes
+     - ECO round stopped in global route (GRT-0116); window 58.9 ps
+     - -46.2 (flow, after one ECO round)
+     - -729
+     - -4.5 (flow)
+     - GRT-0116 in the ECO round
+     - not reached
+     - not reached
+     - slice-08-outline-trial
 
 The main sign-off figures of each level are kept in ``signoff.csv``, which
 ``signoff run --record`` writes and the sign-off's record check compares.

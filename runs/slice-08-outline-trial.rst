@@ -1,11 +1,13 @@
-Slice run 8: an outline at 54% utilization (trial, not adopted)
-===============================================================
+Slice run 8: an outline at 54% utilization (trials, not adopted)
+================================================================
 
 The frozen outline (143.3 by 100.2 um) holds the placed slice at 47.8%
 against the plan's 54%. This run tried the outline that the placed cell area
 of run 7 calls for, with the RTL and every other flow setting unchanged. It
 placed and routed clean, but the clock ECO after routing broke the slice's
-clock window and left setup 5 ps short, so the outline was not adopted and
+clock window and left setup 5 ps short; a second trial with the delay chains
+moved met the window at 58.9 ps but lost 46 ps of setup on an SRAM read and
+stopped in the next ECO round's global route. The outline was not adopted and
 the utilization item stays open.
 
 Outline
@@ -86,7 +88,47 @@ after it, was tried in a second pass from the first ECO round. It changed
 nothing: the ECO rounds gave the same figures to the picosecond, so the
 clock-layer range was not the cause.
 
-Setup: the worst path is an SRAM read from ``u_bank0_ram0`` into
+A second trial kept the upper nets whole: each leaf's delay chain went on the
+leaf buffer's output side, between the buffer and its flops (the last buffer
+a BUFx3), and each SRAM's chain between its clock buffer and the SRAM (the
+last buffer a copy of that clock buffer). Only short nets were then routed
+again (296). Measured on the ECO's own database with a new extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock ECO
+     - flops
+     - SRAMs
+     - window (limit 60 ps)
+   * - input side, as in run 7
+     - 253.9 to 388.1 ps
+     - 252.7 to 273.9 ps
+     - 135.4 ps
+   * - output side, one pass
+     - 250.0 to 311.3 ps
+     - 244.8 to 283.2 ps
+     - 66.5 ps
+   * - output side, a second pass on the first one's extraction
+     - 260.5 to 313.4 ps
+     - 255.7 to 314.6 ps
+     - 58.9 ps
+
+A BUFx2 that drives a leaf's flops took 37 to 53 ps (median 44.6), against
+the 26 ps a step that the ECO plans with, so the first output-side pass
+overshot until its last buffer became a BUFx3. The SRAM chains gave 22 to
+57 ps where the ECO planned 40. After the second pass ``u_bank1_ram2`` was
+the latest sink of the slice, and its read paths opened the next ECO round at
+-45.9 ps setup (-35.6 ps after the Vt swaps). The round after that stopped in
+global routing::
+
+  eco: 310 nets routed again
+  [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+so the denser slice also lacks room for the ECO rounds' own reroutes. The
+trial ended there; its flow changes were not kept.
+
+Setup (first trial): the worst path is an SRAM read from ``u_bank0_ram0`` into
 ``u_lanes.write_row[90]``, -5.0 ps. The last ECO round's sizing estimated
 +7.1 ps on it but left its cells unchanged.
 
@@ -95,7 +137,7 @@ Outcome
 
 The frozen outline stays, and ``slice_utilization`` stays in
 ``signoff/pending``. An outline at 54% needs the clock window met without
-rerouting clock nets in a full layout: for example the window ECO before
-detailed routing, on global-route parasitics, or delay buffers that leave the
-routed tree's nets alone. No top was built on run 8, and no sign-off was run
-on it.
+rerouting the tree in a full layout, for example by an ECO before detailed
+routing on global-route parasitics, with SRAM delay steps measured rather
+than assumed, and it needs room on the upper layers for the ECO rounds'
+reroutes. No top was built on run 8, and no sign-off was run on it.

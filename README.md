@@ -48,7 +48,10 @@ Open, in `signoff/pending` with its figure and cause:
   placed at 54.4% with every region under 60% and routed clean, but the clock
   ECO after routing rerouted the tree's nets with detours in the denser
   slice: its clock window came out at 135.4 ps against 60 ps and its setup at
-  -5.0 ps, so it was not adopted and no top was built on it.
+  -5.0 ps. A second trial with the delay chains on the buffers' output sides
+  met the window (58.9 ps) but lost 46 ps of setup on an SRAM read and stopped
+  in an ECO round's global route (GRT-0116). The outline was not adopted, and
+  no top was built on it.
 
 | target | limit | measured | source |
 |---|---|---|---|
