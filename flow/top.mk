@@ -72,6 +72,9 @@ $(eval $(call top_stage,scan,flow/scan_swap.tcl,$(TOP_DIR)/pdn.odb,,$(TOP_SCAN))
 $(eval $(call top_stage,global_place,flow/place.tcl,$(TOP_DIR)/scan.odb,$(TOP_FLOW_SDC) $(TOP_SDC) $(TOP_SLICE_VIEWS),PLACE_DENSITY=0.60))
 $(eval $(call top_stage,stitch,flow/scan_stitch.tcl,$(TOP_DIR)/global_place.odb,,$(TOP_SCAN)))
 $(eval $(call top_stage,place,flow/place_repair.tcl,$(TOP_DIR)/stitch.odb,$(TOP_FLOW_SDC) $(TOP_SDC) $(TOP_SLICE_VIEWS)))
+# The clock stage runs the tree builder on one thread: at the pinned ten, three
+# runs from one placed database gave three trees (25,821, 25,822 and 25,824
+# cells); on one thread two runs gave the same cells, places and connections.
 $(eval $(call top_stage,cts,flow/top_cts.tcl,$(TOP_DIR)/place.odb,$(TOP_FLOW_SDC) $(TOP_SDC) $(TOP_SLICE_VIEWS),HOLD_MARGIN=15 SLICE_INSERTION_PS=$(SLICE_INSERTION_PS)))
 $(eval $(call top_stage,grt,flow/global_route.tcl,$(TOP_DIR)/cts.odb,$(TOP_FLOW_SDC) $(TOP_SDC) $(TOP_SLICE_VIEWS),HOLD_MARGIN=15))
 $(eval $(call top_stage,route,flow/detail_route.tcl,$(TOP_DIR)/grt.odb))

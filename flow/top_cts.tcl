@@ -245,9 +245,11 @@ puts "cts: trees for $tap_nets"
 # TREES
 # BUFx4 leaves gave six clock pins 68 ps of slew at TT against 60, so the
 # leaves are BUFx8 at least.
+set_thread_count 1
 clock_tree_synthesis -clk_nets $tap_nets \
   -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
+set_thread_count $::env(THREADS)
 
 # The spine's ungated registers hang on the leaves of a tree that spans the
 # whole die, and in the tall, narrow spine a leaf net ran 159 um, which gave

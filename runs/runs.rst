@@ -190,6 +190,15 @@ are estimates, because those models have typical timing only.
      - 0
      - 3,670 (top), 2,648 (slice)
      - clean-01-make-signoff
+   * - top 8, tree builder on one thread, rebuilt from the clock stage
+     - final, GDS, sign-off (pass), flat timing
+     - 0.0 (sign-off), 0.0 (flat)
+     - 0
+     - +9.0 (sign-off), +5.1 (flat)
+     - 0
+     - 0
+     - 3,670
+     - top-07-cts-one-thread
    * - slice 8, outline at 54% utilization (trial, not adopted)
      - final (flow only), clock window 135.4 ps against 60
      - -5.0 (flow)

@@ -22,20 +22,22 @@ design review (`doc/design_review.rst`). Runs and their records are in
 
 **Both levels end in SIGNOFF PASS, but the design is not signed off: one of
 the project's own checks, slice utilization at placement, misses its target.**
-On the builds of this commit's flow (slice run 7, top run 7),
+On the builds of this commit's flow (slice run 7, top run 8),
 `signoff run signoff/rde_slice.toml --record` ends in SIGNOFF PASS with 28
 checks and `signoff run signoff/rde_top.toml --record` in SIGNOFF PASS with 29
 checks (verdict lines in `runs/signoff-rde_slice.txt` and
 `runs/signoff-rde_top.txt`, records `runs/slice-07-clock-cells-held.rst` and
-`runs/top-06-fanout.rst`). The slice's sign-off, run again without `--record`
+`runs/top-07-cts-one-thread.rst`). The slice's sign-off, run again without `--record`
 on the same build, passed all 29 checks, its record check among them. These
 builds are incremental: each stage reran when its inputs' content changed.
-`make signoff` from an empty build folder, on commit `9e9dbb0` with the same
-flow, rebuilt the slice byte for byte and ended in SIGNOFF PASS at both levels
-(top setup 0.0 ps, hold +9.3 ps), with every own check passing except the
-listed slice utilization (`runs/clean-01-make-signoff.rst`); its top differs
-from run 7 by the clock stage (see Known weaknesses). Flat timing over both
-levels passes at SS and FF, with 76.7 ps of skew, and every slice holds all its sinks within 57.5 ps. The RTL is frozen at
+`make signoff` from an empty build folder, on commit `9e9dbb0` with the flow
+of top run 7, rebuilt the slice byte for byte and ended in SIGNOFF PASS at
+both levels (top setup 0.0 ps, hold +9.3 ps), with every own check passing
+except the listed slice utilization (`runs/clean-01-make-signoff.rst`); its
+top differed from run 7 by the clock stage, whose tree builder now runs on one
+thread (see Known weaknesses). No clean rebuild has been made with this
+commit's flow. Flat timing over both levels passes at SS and FF, with 76.4 ps
+of skew, and every slice holds all its sinks within 57.5 ps. The RTL is frozen at
 commit `4a68b73` (`runs/rtl-freeze.rst`). The slice is 143.3 by 100.2 um
 (14,360 um2) and the top 329.7 by 211.6 um (69,752 um2).
 
@@ -65,16 +67,16 @@ Open, in `signoff/pending` with its figure and cause:
 | slice clock window, all sinks | 60 ps | 57.5 ps (SRAMs 251 to 274 ps, flops 249 to 306 ps from the slice's clock pin, SS) | `make slice-window`, run 7 |
 | slice utilization at placement | 54% | 47.8% (53.5% in the final slice) | `make check-floorplan` |
 | slice region density at placement | 70% | channels 41.8 to 48.8%, control band 49.3%, east column 50.8% | `make check-floorplan`, run 7 |
-| top setup at SS and hold, every mode and corner | 0 ps | 0.0 ps and +9.5 ps | top sign-off, run 7 |
-| top clock-pin slew at TT | 60 ps | passes | top sign-off, run 7 |
-| top data slew, every corner | 0.32 ns | 0.2725 ns at SS | top sign-off, run 7 |
-| top IR drop, VDD and VSS | 2.0% | 1.57% and 1.78% | top sign-off, run 7 |
-| top DRC, LVS, equivalence, gate-level simulation | clean | clean | top sign-off, run 7 |
-| insertion, port to any sink, flat | 595 ps | 508.6 ps at SS, 321.3 ps at FF | `make flat-timing`, run 7 |
-| skew, flat | 100 ps | 76.7 ps at SS, 59.1 ps at FF | `make flat-timing`, run 7 |
+| top setup at SS and hold, every mode and corner | 0 ps | 0.0 ps and +9.0 ps | top sign-off, run 8 |
+| top clock-pin slew at TT | 60 ps | passes | top sign-off, run 8 |
+| top data slew, every corner | 0.32 ns | 0.2614 ns at SS | top sign-off, run 8 |
+| top IR drop, VDD and VSS | 2.0% | 1.57% and 1.78% | top sign-off, run 8 |
+| top DRC, LVS, equivalence, gate-level simulation | clean | clean | top sign-off, run 8 |
+| insertion, port to any sink, flat | 595 ps | 508.8 ps at SS, 324.1 ps at FF | `make flat-timing`, top run 8 |
+| skew, flat | 100 ps | 76.4 ps at SS, 61.2 ps at FF | `make flat-timing`, top run 8 |
 | hold buffers | 10% of cell area | slice 6.1%, top 6.0% | `make hold-share` |
 | SLVT cells | 32% | slice 12.8%, top 14.3% | `make vt-share` |
-| idle standard-cell power | 15% of full load | 5.72% (3.77 of 65.9 mW) | `make idle-power` |
+| idle standard-cell power | 15% of full load | 5.71% (3.76 of 65.9 mW) | `make idle-power` |
 | scan shift through every chain, flat routed netlists | all chains | 8 of 8 at each level | `make scan-shift` |
 | no unknown control output after reset (Icarus, four-state) | none | none | `make reset4` |
 
@@ -83,7 +85,7 @@ The placed slice's density and congestion maps of run 7 are
 0 global-route overflow, 49 of 1,156 density bins over 70%), and each own
 check has been seen to fail on a broken input (`runs/own-checks-faults.rst`).
 
-All layout figures and own checks come from slice run 7 and top run 7,
+All layout figures and own checks come from slice run 7 and top run 8,
 built by the flow of this commit. `make reset4` and `make wb-latency` were run
 on its RTL and synthesized netlists, and the bench figures come from the
 current commit. Figures that rest on the SRAM models are estimates, because their
@@ -91,12 +93,13 @@ timing views are typical only and their power is the planned 3.0 and 1.0 mW.
 
 ## Known weaknesses
 
-- The top's clock stage does not repeat exactly at its pinned thread count.
-  From the same placed database and inputs, a rebuild clustered three of the
-  small subtrees under the H-tree's taps differently (69 against 70 sinks on
-  one, 6 against 7 dummy loads), and the stage ended with 25,824 cells against
-  25,821. The cause inside the tree builder was not found. A rebuilt top can
-  therefore differ from top run 7, whose sign-off setup slack is 0.0 ps.
+- The tree builder is not repeatable at ten threads: three runs of the top's
+  clock stage from one placed database gave 25,821, 25,822 and 25,824 cells.
+  It now runs on one thread, where two runs gave the same cells, places and
+  connections, though not byte-identical database files
+  (`runs/top-07-cts-one-thread.rst`). Whether a clean rebuild now repeats the
+  whole top was not tried, and the top's sign-off setup slack is 0.0 ps, so a
+  rebuild that differs could miss.
 
 - The slice's sinks fit the plan's 60 ps window only by an ECO that moves
   leaves with delay buffers after the tree, and the later ECO rounds must keep
@@ -105,7 +108,7 @@ timing views are typical only and their power is the planned 3.0 and 1.0 mW.
   caught only at sign-off. The top's flow caps data nets at 32 loads and
   repairs slew against 280 ps, since a 105-load net of run 6 routed to
   0.363 ns where the placement estimate read 0.156 ns; the worst routed slew
-  of run 7 is 0.2725 ns against 0.32 ns.
+  of run 8 is 0.2614 ns against 0.32 ns.
 - The spine's clock stage re-hangs registers that the tree builder put on far
   leaves, one BUFx8 each. This repairs a poor clustering after the fact.
 - The slice closes setup by 11.2 ps only after the ECO rounds swap near-critical
