@@ -56,9 +56,9 @@ four rows come from a second reading of the plan against the RTL as built.
        at no more than 70% local density, 54% overall.
      - Floorplan check (``make check-floorplan``: utilization and the
        density of each channel, the control band and the east column); the
-       placed slice's density and congestion maps of run 7 (``make maps``,
-       ``runs/rde_slice_density.png`` and ``runs/rde_slice_congestion.png``).
-       The 54% itself is still open (``runs/slice-08-outline-trial``).
+       placed slice's density and congestion maps of run 9 (``make maps``,
+       ``runs/rde_slice_density.png`` and ``runs/rde_slice_congestion.png``);
+       run 9 places at 54.4% (``runs/slice-09-outline``).
    * - The first-contribution select came from the metadata macro and went in
        series with the 19-bit add, about 120 ps short at SS.
      - serious

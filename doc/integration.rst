@@ -40,7 +40,7 @@ Placement and pins
   be placed to the north.
 - ``egr_*``, ``core_clk``, ``core_rst_n`` and ``scan_*`` sit on the south edge,
   toward the switch core.
-- Signal pins are on M5. The macro is 329.7 by 211.6 um, blocks M1 to M7 for
+- Signal pins are on M5. The macro is 321.6 by 208.9 um, blocks M1 to M7 for
   routing over it, and carries its own M8 and M9 power straps.
 
 Power

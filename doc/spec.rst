@@ -485,21 +485,31 @@ west, facing the scheduler across a strip of rows.
    * - macros
      - 6 x 16.72 x 84 + 8.36 x 42
      - 8,778 um2
+   * - cells placed (run 7, first outline)
+     - placed cell area with taps and repair buffers
+     - 2,364.5 um2
    * - channel width
-     - channel 0 holds 6 of 16 lanes and their encoder share (436 um2), at
-       70% after 20% growth
-     - 9.018 um (167 sites)
+     - first estimate 9.018 um (167 sites: channel 0 holds 6 of 16 lanes and
+       their encoder share, 436 um2, at 70% after 20% growth), narrowed with
+       the band so that run 7's placed cells fill 54% of the free area
+     - 7.668 um (142 sites)
    * - control band
-     - about 1,057 um2 at 70% after 20% growth, over 127.4 um
-     - 14.04 um (52 rows)
+     - first estimate 14.04 um (52 rows: about 1,057 um2 at 70% after 20%
+       growth, over 127.4 um), narrowed with the channels
+     - 12.69 um (47 rows)
    * - outline
      - macros, channels, band, strip and pin margin
-     - 143.3 x 100.2 um
+     - 139.266 x 98.850 um
    * - utilization
-     - cells over core less macros
-     - 48.4% placed, 56.5% routed (target 54%)
+     - cells over core less macros (``make check-floorplan``)
+     - 54.4% placed (target 54%)
 
-Every row ends in an end cap, which is also a tap, so the 9 um channel rows
+The first outline, 143.3 by 100.2 um, placed at 47.8%: the metadata macro
+stands upright for pin access, and the strip beside it adds free area. The
+outline above is the one that run 7's placed cells call for; every region
+stays under 60% at placement.
+
+Every row ends in an end cap, which is also a tap, so the 7.7 um channel rows
 meet the 30 um tap rule without taps of their own. Slice pins are on the east
 edge on M4 and M6: ``blk_*`` in the northern part, ``core_clk`` and ``rst_n``
 at the middle, ``res_*`` in the southern part and ``scan_*`` below them.
@@ -517,7 +527,7 @@ about 32 um of the 100 um edge.
 The top places slice 0 at R0 (north-west), slice 1 at MY (north-east),
 slice 2 at R0 (south-west) and slice 3 at MY (south-east). The spine is a
 column 40 um wide between the pairs, and the channel between the north and
-south slices is 8.1 um wide, which makes the top 329.7 by 211.6 um. ``ing_*`` enter on the spine's north edge, and
+south slices is 8.1 um wide, which makes the top 321.6 by 208.9 um. ``ing_*`` enter on the spine's north edge, and
 ``egr_*``, ``core_clk``, ``core_rst_n`` and ``scan_*`` sit on its south edge,
 so data flows from north to south through the spine. The top routes signals
 to M7, only M7 over the slices, and its grid joins the slices' M6 pins with

@@ -188,9 +188,15 @@ dict for {name net} $touched {
   }
 }
 puts "clock_eco: [dict size $touched] nets routed again"
-global_route -end_incremental
+# As in the ECO rounds, the detailed router's violation count decides, not
+# the global router's overflow on a routed slice.
+global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $::report_dir/clock_eco.congestion.rpt
 set top_layer $::env(TOP_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 detailed_route -output_drc $::report_dir/clock_eco.drc.rpt -droute_end_iter 64 -verbose 1
+if {[file size $::report_dir/clock_eco.drc.rpt] > 0} {
+  error "clock_eco: detailed routing left violations, see $::report_dir/clock_eco.drc.rpt"
+}
 
 write_db $::env(OUT)

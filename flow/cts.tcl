@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
 
 # TREE
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -no_obstruction_aware
 
 # SRAM CLOCK BUFFERS
 # Each SRAM gets a buffer of its own. Hung on the leaf net nearest its pin,

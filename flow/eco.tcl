@@ -131,13 +131,22 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
+# The incremental global route of a routed slice at 54% reports overflow on
+# a few edges once the touched nets are added (GRT-0116 in slice run 9, with
+# 105 nets); the detailed router then routes those nets against the real
+# wires, and its violation count below decides.
+global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $::report_dir/[file rootname [file tail $::env(OUT)]].congestion.rpt
 
 # ROUTE
 if {[dict size $touched]} {
   set top_layer $::env(TOP_ROUTING_LAYER)
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-  detailed_route -output_drc $::report_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1
+  set drc_report $::report_dir/[file rootname [file tail $::env(OUT)]].drc.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  if {[file size $drc_report] > 0} {
+    error "eco: detailed routing left violations, see $drc_report"
+  }
 }
 
 write_db $::env(OUT)

@@ -60,6 +60,11 @@ $(eval $(call slice_stage,scan,flow/scan_swap.tcl,$(SLICE_DIR)/pdn.odb))
 $(eval $(call slice_stage,global_place,flow/place.tcl,$(SLICE_DIR)/scan.odb,$(SLICE_SDC),PLACE_DENSITY=0.62))
 $(eval $(call slice_stage,stitch,flow/scan_stitch.tcl,$(SLICE_DIR)/global_place.odb))
 $(eval $(call slice_stage,place,flow/place_repair.tcl,$(SLICE_DIR)/stitch.odb,$(SLICE_SDC)))
+# The tree builder places its buffers where its H-tree wants them and leaves
+# legalization to the detailed placer (-no_obstruction_aware in cts.tcl).
+# Obstruction-aware, it moved every branch buffer that fell on an SRAM into
+# the middle channel, so the level-5 nets to the east reached 60 to 100 um and
+# those flops landed about 70 ps after the west's (runs/slice-09-outline).
 $(eval $(call slice_stage,cts,flow/cts.tcl,$(SLICE_DIR)/place.odb,$(SLICE_FLOW_SDC) $(SLICE_SDC),SDC=$(SLICE_FLOW_SDC) HOLD_MARGIN=15))
 $(eval $(call slice_stage,grt,flow/global_route.tcl,$(SLICE_DIR)/cts.odb,$(SLICE_FLOW_SDC) $(SLICE_SDC),SDC=$(SLICE_FLOW_SDC) TOP_ROUTING_LAYER=M6 HOLD_MARGIN=15))
 $(eval $(call slice_stage,route,flow/detail_route.tcl,$(SLICE_DIR)/grt.odb,,TOP_ROUTING_LAYER=M6))
@@ -96,7 +101,12 @@ $(eval $(call slice_eco,eco3,clock_eco))
 $(eval $(call slice_stage,eco3,flow/eco.tcl,$(SLICE_DIR)/clock_eco.odb,$(SLICE_DIR)/eco3_in.spef $(SLICE_FLOW_SDC) $(SLICE_SDC),$(call SLICE_ECO_SETTINGS,eco3,1)))
 $(eval $(call slice_eco,eco4,eco3))
 $(eval $(call slice_stage,eco4,flow/eco.tcl,$(SLICE_DIR)/eco3.odb,$(SLICE_DIR)/eco4_in.spef $(SLICE_FLOW_SDC) $(SLICE_SDC),$(call SLICE_ECO_SETTINGS,eco4,1)))
-$(eval $(call slice_stage,final,flow/finish.tcl,$(SLICE_DIR)/eco4.odb,$(SLICE_FLOW_SDC) $(SLICE_SDC),SDC=$(SLICE_FLOW_SDC)))
+# SLEW
+# Slew and capacitance repaired on the routed slice against its extraction,
+# 12% under the limits (flow/eco_slew.tcl).
+$(eval $(call slice_eco,eco_slew,eco4))
+$(eval $(call slice_stage,eco_slew,flow/eco_slew.tcl,$(SLICE_DIR)/eco4.odb,$(SLICE_DIR)/eco_slew_in.spef $(SLICE_FLOW_SDC) $(SLICE_SDC),SDC=$(SLICE_FLOW_SDC) SPEF=$(SLICE_DIR)/eco_slew_in.spef TOP_ROUTING_LAYER=M6 SLEW_MARGIN=12))
+$(eval $(call slice_stage,final,flow/finish.tcl,$(SLICE_DIR)/eco_slew.odb,$(SLICE_FLOW_SDC) $(SLICE_SDC),SDC=$(SLICE_FLOW_SDC)))
 
 $(SLICE_FINAL_NETLIST): $(SLICE_FINAL_ODB)
 

@@ -5,12 +5,12 @@ set block [ord::get_db_block]
 # OUTLINE
 set ram_width 16.72
 set ram_height 84.0
-set channel_width 9.018
+set channel_width 7.668
 set meta_width 8.36
 set meta_gap 4.32
 set margin 1.08
 set east_margin 2.16
-set band_height 14.04
+set band_height 12.69
 
 set core_left $margin
 set core_bottom $margin

@@ -21,11 +21,12 @@ TOP_STAMP := $(TOP_ENV) $(THREADS) $(DONT_USE_CELLS)
 
 # CLOCK
 # The spine's registers are balanced to the slices' registers, which land
-# 252 ps (mean) after the slice's clock pin at SS in the routed and extracted
-# slice. Flat timing of the two levels has read the same insertion as the
+# 217 ps (mean) after the slice's clock pin at SS in the routed and extracted
+# slice of run 9 (252 ps in run 7, whose flops the slice-window check put
+# 34.9 ps later than run 9's). Flat timing of the two levels has read the same insertion as the
 # slice alone. Views written before the slice has a tree carry no insertion:
 # give 0 then.
-SLICE_INSERTION_PS ?= 252
+SLICE_INSERTION_PS ?= 217
 
 # SCAN
 # The reset synchronizer stays out of the chains. Each chain leaves the spine

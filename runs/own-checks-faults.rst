@@ -3,19 +3,21 @@ Own checks on bad inputs
 
 Each of the project's own checks was run once on a deliberately broken input
 by ``make faults`` (``scripts/faults/run_faults.sh``), on the databases and
-netlists of slice run 7 and top run 7. A case passes only when the check fails
-and prints the expected miss. All nine were caught::
+netlists of slice run 9 and top run 9. A case passes only when the check fails
+and prints the expected miss. All eleven were caught::
 
   fault check_floorplan_orientation: caught (FAIL  orientation u_bank0_ram0: is R0, wanted MY)
-  fault check_floorplan_density: caught (FAIL  density channel 0: 161.6% (1224.8 um2 cells in 757.7 um2), wanted 70 at most)
-  fault hold_share: caught (hold_share rde_slice: 4343 hold buffers, 472.8 of 2960.9 um2 cell area, 15.97% (limit 10%) FAIL)
-  fault vt_share: caught (slvt_share rde_slice: 11923 of 21138 cells SLVT, 56.41% (limit 32%) FAIL)
-  fault scan_shift: caught (scan_shift: FAIL at 2690.0 ns: chain 3: scan_out is x at bit 0)
+  fault check_floorplan_density: caught (FAIL  density channel 0: 197.9% (1274.7 um2 cells in 644.2 um2), wanted 70 at most)
+  fault check_floorplan_utilization: caught (FAIL  utilization: 47.60% (2080.3 um2 cells, 13148.3 um2 core, 8778.0 um2 macros), wanted 54 +- 1)
+  fault slice_window: caught (clock_window: FAIL, window 79.3 ps, limit 60 ps)
+  fault hold_share: caught (hold_share rde_slice: 3740 hold buffers, 428.9 of 2912.0 um2 cell area, 14.73% (limit 10%) FAIL)
+  fault vt_share: caught (slvt_share rde_slice: 11536 of 20481 cells SLVT, 56.33% (limit 32%) FAIL)
+  fault scan_shift: caught (scan_shift: FAIL at 2700.0 ns: chain 4: scan_out is x at bit 1)
   fault reset4: caught (reset4_gates: FAIL (log .../reset4_work/reset4_gates.log))
   fault wb_latency: caught (wb_latency: FAIL at 273.000 ns: slot 10: bank 0 macro 0 half 0 not written within 20 cycles)
   fault flat_timing: caught (FAIL flat_timing ss)
   fault idle_power: caught (idle_power: FAIL, standard-cell idle power is 36.00% of full load, limit 15%)
-  faults: 9 caught, 0 missed
+  faults: 11 caught, 0 missed
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +29,15 @@ and prints the expected miss. All nine were caught::
        (``flip_bank_macro.tcl``)
    * - ``make check-floorplan``, region density
      - every logic cell of the control band moved into channel 0 in a copy of
-       the placed slice (``crowd_channel.tcl``, 6,293 cells)
+       the placed slice (``crowd_channel.tcl``)
+   * - ``make check-floorplan``, utilization
+     - every eighth standard cell removed from a copy of the placed slice, as
+       a synthesis that lost logic would (``drop_cells.tcl``, 2,274 cells)
+   * - ``make slice-window``
+     - the first leaf clock buffer in the routed slice's netlist,
+       ``clkbuf_leaf_0_gated_clk``, made a weak delay cell with the same pins
+       (HB1xp67) in a copy of the netlist; its flops land 27 ps after the
+       latest sink
    * - ``make hold-share``
      - a buffer named as hold repair names them in front of 2,143 flop inputs
        of a copy of the final slice (``hold_buffers.tcl``)
@@ -47,22 +57,17 @@ and prints the expected miss. All nine were caught::
        the RTL: the bank write enable never rises
    * - ``make flat-timing``
      - the top's function SDC with 400 ps of setup uncertainty in place of
-       25 ps; setup WNS read -363.8 ps at SS and -174.6 ps at FF
+       25 ps; setup WNS read -361.2 ps at SS and -176.1 ps at FF
    * - ``make idle-power``
      - reports in which the idle run draws 40% of full load at the top and
        the slice (the script's judgement only; the power runs themselves are
        not repeated on a broken netlist)
 
-``make slice-window`` (the routed slice's clock window, added later) was
-not given a made-up input: it failed on the first database of slice run 8,
-a real one (``runs/slice-08-outline-trial``)::
-
-  clock_window: 2143 flops 253.9 to 388.1 ps (mean 283.4), 7 SRAMs 252.7 to 273.9 ps
-  clock_window: earliest u_bank1_ram2.u_macro/clk, latest u_lanes.operand_mode$_DFFE_PP_/CLK
-  clock_window: FAIL, window 135.4 ps, limit 60 ps
-
-and passes on slice run 7 at 57.5 ps. That database is not kept in the
-repository, so ``make faults`` does not repeat this case.
+``make slice-window`` also failed on the first database of slice run 8, a
+real one (``runs/slice-08-outline-trial``), at 135.4 ps. ``make
+flat-timing`` now also judges the plan's clock windows; on top run 9 it
+fails them on the real design (the spine's window, ``runs/top-08-slice-09``),
+which ``signoff/pending`` lists.
 
 The idle-power case tests the script's reading and its limit, not a broken
 design: a real fault, the slice's root clock gate held open

@@ -19,3 +19,13 @@ The last two changes each came from a report:
 From here on an RTL change needs a reason from a report, a review finding or
 a failing test, named in its commit and in a run record. Changes to the
 testbench, the reference model and the documents are not held by the freeze.
+
+Outline
+-------
+
+The slice outline fixed at the freeze, 143.3 by 100.2 um, placed at 47.8%
+against the plan's 54% (``make check-floorplan``). It was replaced by the
+outline that the placed cells call for, 139.266 by 98.850 um (narrower
+channels and control band, same macro row), once the slice's clock tree met
+its window on it (``slice-09-outline``); the top follows at 321.6 by
+208.9 um. The RTL did not change.

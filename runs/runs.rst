@@ -217,6 +217,33 @@ are estimates, because those models have typical timing only.
      - not reached
      - not reached
      - slice-08-outline-trial
+   * - slice 9, outline at 54%, tree buffers legalized by the placer, not moved by the tree builder
+     - final, GDS, views, sign-off (electrical fails: slew 0.3478 ns on one net)
+     - +13.8 (flow)
+     - 0
+     - +3.1 (flow)
+     - 0
+     - 0
+     - 2,599
+     - slice-09-outline
+   * - slice 9, slew repaired on the routed slice
+     - final, GDS, views, sign-off (pass)
+     - +13.8 (sign-off)
+     - 0
+     - +2.9 (sign-off)
+     - 0
+     - 0
+     - 2,600
+     - slice-09-outline
+   * - top 9, on slice run 9 (321.6 by 208.9 um), spine balanced to 217 ps
+     - final, GDS, sign-off (pass), flat timing (spine window open)
+     - 0.0 (sign-off), 0.0 (flat)
+     - 0
+     - +6.6 (sign-off), +3.7 (flat)
+     - 0
+     - 0
+     - 3,649
+     - top-08-slice-09
 
 The main sign-off figures of each level are kept in ``signoff.csv``, which
 ``signoff run --record`` writes and the sign-off's record check compares.

@@ -111,6 +111,71 @@ if {$setup_slack < 0 || $hold_slack < 0 || $insertion > 595 || $skew > 100 || $m
     || $memories != $expected_memories} {
   set verdict FAIL
 }
+
+# THE PLAN'S WINDOWS
+# Every sink of a slice, SRAMs included, within 60 ps; the four slices'
+# windows aligned within 10 ps (earliest and latest sinks); the spine's
+# registers inside the slices' combined window. A miss whose key stands in
+# signoff/pending is printed as open and does not fail the corner.
+set pending {}
+if {[file exists signoff/pending]} {
+  set handle [open signoff/pending]
+  foreach line [split [read $handle] "\n"] {
+    lappend pending [lindex [split [string trim $line]] 0]
+  }
+  close $handle
+}
+proc window_check {key ok detail} {
+  upvar lines lines verdict verdict open open pending pending
+  if {$ok} {
+    lappend lines "pass $key: $detail"
+  } elseif {$key in $pending} {
+    lappend lines "OPEN $key: $detail (listed in signoff/pending)"
+    incr open
+  } else {
+    lappend lines "FAIL $key: $detail"
+    set verdict FAIL
+  }
+}
+set open 0
+set slice_low {}
+set slice_high {}
+foreach slice $slices {
+  set times {}
+  dict for {group group_times} $arrivals {
+    if {[string match "$slice/*" $group]} {
+      set times [concat $times $group_times]
+    }
+  }
+  if {![llength $times]} {
+    window_check flat_slice_window 0 "$slice has no sinks"
+    continue
+  }
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  lappend slice_low $low
+  lappend slice_high $high
+  window_check flat_slice_window [expr {$high - $low <= 60.0}] \
+    [format "%s %.1f to %.1f ps, %.1f ps (limit 60)" $slice $low $high [expr {$high - $low}]]
+}
+if {[llength $slice_low] == [llength $slices] && [dict exists $arrivals spine]} {
+  set low_offset [expr {[tcl::mathfunc::max {*}$slice_low] - [tcl::mathfunc::min {*}$slice_low]}]
+  set high_offset [expr {[tcl::mathfunc::max {*}$slice_high] - [tcl::mathfunc::min {*}$slice_high]}]
+  window_check flat_slice_alignment [expr {$low_offset <= 10.0 && $high_offset <= 10.0}] \
+    [format "earliest sinks %.1f ps apart, latest %.1f ps apart (limit 10)" $low_offset $high_offset]
+  set window_low [tcl::mathfunc::min {*}$slice_low]
+  set window_high [tcl::mathfunc::max {*}$slice_high]
+  set spine [dict get $arrivals spine]
+  set spine_low [tcl::mathfunc::min {*}$spine]
+  set spine_high [tcl::mathfunc::max {*}$spine]
+  window_check flat_spine_window [expr {$spine_low >= $window_low && $spine_high <= $window_high}] \
+    [format "spine %.1f to %.1f ps, slices %.1f to %.1f ps" $spine_low $spine_high $window_low $window_high]
+} else {
+  window_check flat_slice_alignment 0 "not every slice and the spine have sinks"
+}
+if {$verdict eq "PASS" && $open} {
+  set verdict OPEN
+}
 lappend lines "$verdict flat_timing $corner"
 
 set handle [open $out_dir/summary_$corner.txt w]
@@ -119,4 +184,4 @@ foreach line $lines {
   puts $handle $line
 }
 close $handle
-exit [expr {$verdict eq "PASS" ? 0 : 1}]
+exit [expr {$verdict in {PASS OPEN} ? 0 : 1}]

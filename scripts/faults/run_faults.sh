@@ -57,6 +57,20 @@ ODB=$work/crowd.odb "${openroad[@]}" scripts/faults/crowd_channel.tcl > "$work/c
 expect check_floorplan_density 'FAIL  density channel 0' \
   env LEVEL=slice ODB="$work/crowd.odb" SIGNAL_TOP_LAYER=M6 "${openroad[@]}" scripts/check_floorplan.tcl
 
+cp "$slice_placed" "$work/drop.odb"
+ODB=$work/drop.odb "${openroad[@]}" scripts/faults/drop_cells.tcl > "$work/drop_make.log" 2>&1
+expect check_floorplan_utilization 'FAIL  utilization' \
+  env LEVEL=slice ODB="$work/drop.odb" SIGNAL_TOP_LAYER=M6 "${openroad[@]}" scripts/check_floorplan.tcl
+
+# SLICE CLOCK WINDOW
+# One leaf clock buffer of the routed slice made a weak delay cell (same pins)
+# in a copy of its netlist, so its flops land far after the others.
+leaf=$(grep -m1 -o 'BUFx8_ASAP7_75t_L clkbuf_leaf_[0-9]*_gated_clk' "$slice_netlist" | cut -d' ' -f2)
+[ -n "$leaf" ] || { echo "faults: FAIL, no leaf clock buffer in $slice_netlist"; exit 1; }
+sed "s/BUFx8_ASAP7_75t_L $leaf /HB1xp67_ASAP7_75t_R $leaf /" "$slice_netlist" > "$work/window_bad.v"
+expect slice_window 'clock_window: FAIL' \
+  make --no-print-directory slice-window SLICE_FINAL_NETLIST="$work/window_bad.v"
+
 # HOLD AND VT SHARES
 cp "$slice_final" "$work/hold.odb"
 ODB=$work/hold.odb "${openroad[@]}" scripts/faults/hold_buffers.tcl > "$work/hold_make.log" 2>&1

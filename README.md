@@ -21,39 +21,38 @@ design review (`doc/design_review.rst`). Runs and their records are in
 ## Status
 
 **Both levels end in SIGNOFF PASS, but the design is not signed off: one of
-the project's own checks, slice utilization at placement, misses its target.**
-On the builds of this commit's flow (slice run 7, top run 8),
+the project's own checks, the spine's clock window in flat timing, misses the
+plan.** On the builds of this commit's flow (slice run 9, top run 9),
 `signoff run signoff/rde_slice.toml --record` ends in SIGNOFF PASS with 28
 checks and `signoff run signoff/rde_top.toml --record` in SIGNOFF PASS with 29
 checks (verdict lines in `runs/signoff-rde_slice.txt` and
-`runs/signoff-rde_top.txt`, records `runs/slice-07-clock-cells-held.rst` and
-`runs/top-07-cts-one-thread.rst`). The slice's sign-off, run again without `--record`
-on the same build, passed all 29 checks, its record check among them. These
-builds are incremental: each stage reran when its inputs' content changed.
-`make signoff` from an empty build folder, on commit `9e9dbb0` with the flow
-of top run 7, rebuilt the slice byte for byte and ended in SIGNOFF PASS at
-both levels (top setup 0.0 ps, hold +9.3 ps), with every own check passing
-except the listed slice utilization (`runs/clean-01-make-signoff.rst`); its
-top differed from run 7 by the clock stage, whose tree builder now runs on one
-thread (see Known weaknesses). No clean rebuild has been made with this
-commit's flow. Flat timing over both levels passes at SS and FF, with 76.4 ps
-of skew, and every slice holds all its sinks within 57.5 ps. The RTL is frozen at
-commit `4a68b73` (`runs/rtl-freeze.rst`). The slice is 143.3 by 100.2 um
-(14,360 um2) and the top 329.7 by 211.6 um (69,752 um2).
+`runs/signoff-rde_top.txt`, records `runs/slice-09-outline.rst` and
+`runs/top-08-slice-09.rst`). These builds are incremental: each stage reran
+when its inputs' content changed. No clean rebuild (`make signoff` from an
+empty build folder) has been made with this commit's flow; the last one, on
+commit `9e9dbb0` with the first outline, ended in SIGNOFF PASS at both levels
+(`runs/clean-01-make-signoff.rst`). Flat timing over both levels passes setup,
+hold, insertion and skew at SS and FF, with 65.5 ps of skew, and every slice
+holds all its sinks within 51.9 ps. The RTL is frozen at commit `4a68b73`
+(`runs/rtl-freeze.rst`); the slice outline was changed after the freeze to
+meet the plan's 54% utilization, with no RTL change. The slice is 139.266 by
+98.850 um (13,766 um2) and the top 321.604 by 208.866 um (67,172 um2).
+
+Closed in this commit: slice utilization, 54.4% at placement against 54%,
+with the slice's clock window met at 51.8 ps (`runs/slice-09-outline.rst`).
+The tree builder had moved its branch buffers off the SRAMs into the middle
+channel, which left the eastern flops about 70 ps late; built without that,
+the tree needs 17 delay buffers in the clock ECO in place of 160.
 
 Open, in `signoff/pending` with its figure and cause:
 
-- Slice utilization at placement: 47.8% against 54% (53.5% in the final
-  slice). The outline was fixed at RTL freeze; the metadata macro stands
-  upright for pin access, and the strip beside it adds free area. A trial
-  outline of 139.3 by 98.9 um (slice run 8, `runs/slice-08-outline-trial.rst`)
-  placed at 54.4% with every region under 60% and routed clean, but the clock
-  ECO after routing rerouted the tree's nets with detours in the denser
-  slice: its clock window came out at 135.4 ps against 60 ps and its setup at
-  -5.0 ps. A second trial with the delay chains on the buffers' output sides
-  met the window (58.9 ps) but lost 46 ps of setup on an SRAM read and stopped
-  in an ECO round's global route (GRT-0116). The outline was not adopted, and
-  no top was built on it.
+- The spine's registers against the slices' combined clock window, flat
+  (`make flat-timing`): 426.0 to 469.4 ps against 403.9 to 463.4 ps at SS
+  (6.0 ps late), and 243.9 to 270.9 ps against 253.2 to 287.3 ps at FF
+  (9.3 ps early). The spine's arrivals scale by 1.74 from FF to SS and the
+  slices' by 1.61, so no single target fits both corners
+  (`runs/top-08-slice-09.rst`). Flat skew passes at 65.5 ps against 100 ps.
+  Top run 8 missed the same window at SS; the check did not judge it then.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -61,31 +60,34 @@ Open, in `signoff/pending` with its figure and cause:
 | lanes per slice | 8 to 16 | 16 | bench |
 | ingress to egress latency | 20 cycles | 17 | bench `+test=latency` |
 | slice port to write-back of both halves | 8 cycles | 5 | `make wb-latency` |
-| slice setup at SS, 5% OCV | 0 ps | +11.2 ps | slice sign-off, run 7 |
-| slice hold, every mode and corner | 0 ps | +5.1 ps at FF | slice sign-off, run 7 |
-| slice IR drop, VDD and VSS | 0.5% | 0.35% and 0.32% | slice sign-off, run 7 |
-| slice clock window, all sinks | 60 ps | 57.5 ps (SRAMs 251 to 274 ps, flops 249 to 306 ps from the slice's clock pin, SS) | `make slice-window`, run 7 |
-| slice utilization at placement | 54% | 47.8% (53.5% in the final slice) | `make check-floorplan` |
-| slice region density at placement | 70% | channels 41.8 to 48.8%, control band 49.3%, east column 50.8% | `make check-floorplan`, run 7 |
-| top setup at SS and hold, every mode and corner | 0 ps | 0.0 ps and +9.0 ps | top sign-off, run 8 |
-| top clock-pin slew at TT | 60 ps | passes | top sign-off, run 8 |
-| top data slew, every corner | 0.32 ns | 0.2614 ns at SS | top sign-off, run 8 |
-| top IR drop, VDD and VSS | 2.0% | 1.57% and 1.78% | top sign-off, run 8 |
-| top DRC, LVS, equivalence, gate-level simulation | clean | clean | top sign-off, run 8 |
-| insertion, port to any sink, flat | 595 ps | 508.8 ps at SS, 324.1 ps at FF | `make flat-timing`, top run 8 |
-| skew, flat | 100 ps | 76.4 ps at SS, 61.2 ps at FF | `make flat-timing`, top run 8 |
-| hold buffers | 10% of cell area | slice 6.1%, top 6.0% | `make hold-share` |
-| SLVT cells | 32% | slice 12.8%, top 14.3% | `make vt-share` |
-| idle standard-cell power | 15% of full load | 5.71% (3.76 of 65.9 mW) | `make idle-power` |
+| slice setup at SS, 5% OCV | 0 ps | +13.8 ps | slice sign-off, run 9 |
+| slice hold, every mode and corner | 0 ps | +2.9 ps at FF | slice sign-off, run 9 |
+| slice IR drop, VDD and VSS | 0.5% | 0.40% and 0.39% | slice sign-off, run 9 |
+| slice clock window, all sinks | 60 ps | 51.8 ps (SRAMs 216 to 233 ps, flops 231 to 268 ps from the slice's clock pin, SS) | `make slice-window`, run 9 |
+| slice utilization at placement | 54% | 54.4% | `make check-floorplan`, run 9 |
+| slice region density at placement | 70% | channels 49.6 to 50.1%, control band 59.2%, east column 55.9% | `make check-floorplan`, run 9 |
+| top setup at SS and hold, every mode and corner | 0 ps | 0.0 ps and +6.6 ps | top sign-off, run 9 |
+| top clock-pin slew at TT | 60 ps | passes | top sign-off, run 9 |
+| top data slew, every corner | 0.32 ns | 0.2832 ns at SS | top sign-off, run 9 |
+| top IR drop, VDD and VSS | 2.0% | 1.50% and 1.80% | top sign-off, run 9 |
+| top DRC, LVS, equivalence, gate-level simulation | clean | clean | top sign-off, run 9 |
+| insertion, port to any sink, flat | 595 ps | 469.4 ps at SS, 287.3 ps at FF | `make flat-timing`, top run 9 |
+| skew, flat | 100 ps | 65.5 ps at SS, 43.3 ps at FF | `make flat-timing`, top run 9 |
+| each slice's window, flat | 60 ps | 51.9 ps at SS, 30.4 ps at FF | `make flat-timing`, top run 9 |
+| slices' windows aligned, flat | 10 ps | 7.6 ps at SS, 3.8 ps at FF | `make flat-timing`, top run 9 |
+| spine inside the slices' window, flat | inside | 6.0 ps late at SS, 9.3 ps early at FF (open) | `make flat-timing`, top run 9 |
+| hold buffers | 10% of cell area | slice 4.5%, top 5.1% | `make hold-share` |
+| SLVT cells | 32% | slice 12.7%, top 14.5% | `make vt-share` |
+| idle standard-cell power | 15% of full load | 5.50% (3.57 of 64.8 mW) | `make idle-power` |
 | scan shift through every chain, flat routed netlists | all chains | 8 of 8 at each level | `make scan-shift` |
 | no unknown control output after reset (Icarus, four-state) | none | none | `make reset4` |
 
-The placed slice's density and congestion maps of run 7 are
+The placed slice's density and congestion maps of run 9 are
 `runs/rde_slice_density.png` and `runs/rde_slice_congestion.png` (`make maps`;
-0 global-route overflow, 49 of 1,156 density bins over 70%), and each own
+0 global-route overflow, 84 of 1,040 density bins over 70%), and each own
 check has been seen to fail on a broken input (`runs/own-checks-faults.rst`).
 
-All layout figures and own checks come from slice run 7 and top run 8,
+All layout figures and own checks come from slice run 9 and top run 9,
 built by the flow of this commit. `make reset4` and `make wb-latency` were run
 on its RTL and synthesized netlists, and the bench figures come from the
 current commit. Figures that rest on the SRAM models are estimates, because their
@@ -102,17 +104,25 @@ timing views are typical only and their power is the planned 3.0 and 1.0 mW.
   rebuild that differs could miss.
 
 - The slice's sinks fit the plan's 60 ps window only by an ECO that moves
-  leaves with delay buffers after the tree, and the later ECO rounds must keep
-  every clock cell's flavour to hold it (57.5 ps).
+  leaves and SRAMs with delay buffers after routing (17 buffers in run 9),
+  and the later ECO rounds must keep every clock cell's flavour to hold it
+  (51.8 ps).
+- The slice's hold margin at FF is 2.9 ps at sign-off (5.1 ps in run 7), and
+  flat timing reads 3.7 ps.
+- The slice's flow repairs slew against the library's limit before routing;
+  a round after the ECO rounds repairs what routing pushed over, 12% under the
+  limit (one net in run 9). The ECO rounds let the global router end with
+  overflow and stop on any violation that the detailed router leaves, since
+  on a routed slice the global router sees only the nets it routes again.
 - The top has no ECO stage, and a net that routing pushes over a limit is
   caught only at sign-off. The top's flow caps data nets at 32 loads and
   repairs slew against 280 ps, since a 105-load net of run 6 routed to
   0.363 ns where the placement estimate read 0.156 ns; the worst routed slew
-  of run 8 is 0.2614 ns against 0.32 ns.
+  of run 9 is 0.2832 ns against 0.32 ns.
 - The spine's clock stage re-hangs registers that the tree builder put on far
   leaves, one BUFx8 each. This repairs a poor clustering after the fact.
-- The slice closes setup by 11.2 ps only after the ECO rounds swap near-critical
-  cells to a faster flavour (413 cells before the clock ECO, 539 after it).
+- The slice closes setup by 13.8 ps only after the ECO rounds swap near-critical
+  cells to a faster flavour (756 cells before the clock ECO, 182 after it).
 - Mutation testing passes its bars, but these mutants survive the benches:
   the clock-gate enables of the slice and the egress stuck at 1 (they change
   power alone, which no port shows), and the first half address of a block's
