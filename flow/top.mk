@@ -23,7 +23,7 @@ TOP_STAMP := $(TOP_ENV) $(THREADS) $(DONT_USE_CELLS)
 # The spine's registers are balanced to the slices' registers, which land
 # 217 ps (mean) after the slice's clock pin at SS in the routed and extracted
 # slice of run 9 (252 ps in run 7, whose flops the slice-window check put
-# 34.9 ps later than run 9's). Flat timing of the two levels has read the same insertion as the
+# 35.3 ps later than run 9's). Flat timing of the two levels has read the same insertion as the
 # slice alone. Views written before the slice has a tree carry no insertion:
 # give 0 then.
 SLICE_INSERTION_PS ?= 217

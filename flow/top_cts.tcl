@@ -3,6 +3,12 @@ source $::env(SDC)
 set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 
+# The spine's delay chains are LVT, as the slices' trees are. With RVT
+# BUFx2 chains, top run 9's spine arrivals grew 1.74 times from FF to SS
+# against the slices' 1.61, so the spine left the slices' window late at SS
+# and early at FF (runs/top-08-slice-09).
+set ::delay_cell BUFx2_ASAP7_75t_L
+
 proc center {object} {
   set box [$object getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -415,7 +421,7 @@ dict for {net_name pins} $groups {
     estimate_parasitics -placement
     # A level too early takes BUFx2 delay ahead of the new buffer.
     for {set count 0} {$count < 4 && [pin_arrival $pin] < $median - 10.0} {incr count} {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins [$buffer getName]/A] \
+      insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins [$buffer getName]/A] \
         -location [lmap value [center $buffer] {expr {$value / 1000.0}}] -buffer_name clk_outlier_delay
       estimate_parasitics -placement
     }
@@ -432,17 +438,20 @@ estimate_parasitics -placement
 # since the first buffer drives a lighter load than the others.
 proc pad {net_name pins goal cell} {
   set before [mean_arrival $pins]
+  set now $before
   set added 0
   if {$before < $goal - 10} {
-    add_delay $net_name 1 $cell
-    set step [expr {max([mean_arrival $pins] - $before, 5.0)}]
-    set added [expr {1 + max(0, int(round(($goal - [mean_arrival $pins]) / $step)))}]
-    add_delay $net_name [expr {$added - 1}] $cell
-    set now [mean_arrival $pins]
-    set more [expr {int(round(($goal - $now) / max(($now - $before) / $added, 5.0)))}]
-    if {$more > 0} {
-      add_delay $net_name $more $cell
-      incr added $more
+    # One buffer at a time, measured after each, until the next one would
+    # overshoot the goal by more than it now falls short. Sized from the
+    # first buffer's step, the chains overshot: the job table's mean landed
+    # 7 ps past its goal in top run 9 and 13 ps past with LVT buffers.
+    set step 0.0
+    while {$added < 40 && $now + $step / 2.0 < $goal} {
+      add_delay $net_name 1 $cell
+      set next [mean_arrival $pins]
+      set step [expr {$next - $now}]
+      set now $next
+      incr added
     }
   }
   puts [format "cts: %s, %d sinks from %.1f to %.1f ps with %d delay buffers" \
@@ -472,7 +481,7 @@ dict for {net_name pins} $groups {
 }
 puts [format "cts: slice pins at %.1f ps (mean), target %.1f ps" $slice_arrival $target]
 dict for {net_name pins} $groups {
-  pad $net_name $pins $target BUFx2_ASAP7_75t_R
+  pad $net_name $pins $target $::delay_cell
 }
 
 detailed_placement

@@ -3,7 +3,7 @@ Own checks on bad inputs
 
 Each of the project's own checks was run once on a deliberately broken input
 by ``make faults`` (``scripts/faults/run_faults.sh``), on the databases and
-netlists of slice run 9 and top run 9. A case passes only when the check fails
+netlists of slice run 9 and top run 10. A case passes only when the check fails
 and prints the expected miss. All eleven were caught::
 
   fault check_floorplan_orientation: caught (FAIL  orientation u_bank0_ram0: is R0, wanted MY)
@@ -57,7 +57,7 @@ and prints the expected miss. All eleven were caught::
        the RTL: the bank write enable never rises
    * - ``make flat-timing``
      - the top's function SDC with 400 ps of setup uncertainty in place of
-       25 ps; setup WNS read -361.2 ps at SS and -176.1 ps at FF
+       25 ps; setup WNS read -361.2 ps at SS and -171.7 ps at FF
    * - ``make idle-power``
      - reports in which the idle run draws 40% of full load at the top and
        the slice (the script's judgement only; the power runs themselves are
@@ -66,7 +66,7 @@ and prints the expected miss. All eleven were caught::
 ``make slice-window`` also failed on the first database of slice run 8, a
 real one (``runs/slice-08-outline-trial``), at 135.4 ps. ``make
 flat-timing`` now also judges the plan's clock windows; on top run 9 it
-fails them on the real design (the spine's window, ``runs/top-08-slice-09``),
+fails them on the real design (the spine's window, ``runs/top-08-slice-09`` and ``runs/top-09-spine-delay-cells``),
 which ``signoff/pending`` lists.
 
 The idle-power case tests the script's reading and its limit, not a broken

@@ -244,6 +244,15 @@ are estimates, because those models have typical timing only.
      - 0
      - 3,649
      - top-08-slice-09
+   * - top 10, spine delay chains LVT and built one buffer at a time
+     - final, GDS, sign-off (pass), flat timing (spine 0.3 ps early at FF)
+     - 0.0 (sign-off), 0.0 (flat)
+     - 0
+     - +7.3 (sign-off), +3.7 (flat)
+     - 0
+     - 0
+     - 3,643
+     - top-09-spine-delay-cells
 
 The main sign-off figures of each level are kept in ``signoff.csv``, which
 ``signoff run --record`` writes and the sign-off's record check compares.

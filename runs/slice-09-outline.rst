@@ -135,7 +135,7 @@ Figures
    * - clock window over all sinks (``make slice-window``, limit 60 ps)
      - 57.5 ps
      - 135.4 ps
-     - 51.8 ps (flops 230.9 to 268.0, mean 246.8; SRAMs 216.2 to 232.8)
+     - 51.9 ps (flops 230.6 to 267.7, mean 246.4; SRAMs 215.8 to 232.8), after the slew round
    * - setup and hold WNS, final (flow)
      - +11.2 and +5.1 ps
      - -5.0 and +5.1 ps
@@ -153,7 +153,7 @@ brought it to +8.5 ps. The worst path at global route ran from
 was not analysed, since the routed figures were better.
 
 The flops' mean insertion from the slice's clock pin fell from 281.7 to
-246.8 ps, so the top's clock stage now balances the spine to 217 ps after the
+246.4 ps, so the top's clock stage now balances the spine to 217 ps after the
 slice pin (252 in run 7). The density and congestion maps of run 9 replace
 run 7's as ``rde_slice_density.png`` and ``rde_slice_congestion.png``.
 

@@ -2,7 +2,7 @@ Top run 9: the top on slice run 9
 =================================
 
 Slice run 9 (``slice-09-outline``) moved the slice to 139.266 by 98.850 um
-and its flops' mean insertion from 281.7 to 246.8 ps after the clock pin. The
+and its flops' mean insertion from 281.7 to 246.4 ps after the clock pin. The
 top was rebuilt on its views from synthesis, with the outline that
 ``flow/top_floorplan.tcl`` derives from them::
 
@@ -124,7 +124,7 @@ at FF to 447.7 ps at SS (1.74 times), the middle of the slices' window from
 scale as the slices' does. Two causes are likely and neither was tested: the
 spine's delay chains are RVT BUFx2 cells, which slow more from FF to SS than
 the slices' LVT buffers, and the slices' trees carry more wire delay, which
-one set of RC rules keeps equal at both corners. The item stands in ``signoff/pending`` as ``flat_spine_window``;
+one set of RC rules keeps equal at both corners. The item stood in ``signoff/pending`` as ``flat_spine_window``;
 flat setup, hold, insertion and skew pass at both corners.
 
 Own checks
@@ -134,7 +134,10 @@ On this build: ``make scan-shift`` shifts all 8 chains of each level,
 ``make hold-share`` reads 4.48% in the slice and 5.05% at the top (limit
 10%), ``make vt-share`` 12.65% and 14.48% SLVT (limit 32%),
 ``make check-floorplan`` passes at both levels, ``make slice-window`` passes
-at 51.8 ps, and ``make reset4`` and ``make wb-latency`` pass.
+at 51.9 ps, and ``make reset4`` and ``make wb-latency`` pass.
 
 ``make idle-power`` reads 5.50% (3.57 of 64.8 mW of standard-cell power for
 the spine and four slices; limit 15%), against 5.71% on run 8.
+
+Top run 10 (``top-09-spine-delay-cells``) took up the spine's window with
+LVT delay chains.

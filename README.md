@@ -22,24 +22,24 @@ design review (`doc/design_review.rst`). Runs and their records are in
 
 **Both levels end in SIGNOFF PASS, but the design is not signed off: one of
 the project's own checks, the spine's clock window in flat timing, misses the
-plan.** On the builds of this commit's flow (slice run 9, top run 9),
+plan by 0.3 ps.** On the builds of this commit's flow (slice run 9, top run 10),
 `signoff run signoff/rde_slice.toml --record` ends in SIGNOFF PASS with 28
 checks and `signoff run signoff/rde_top.toml --record` in SIGNOFF PASS with 29
 checks (verdict lines in `runs/signoff-rde_slice.txt` and
 `runs/signoff-rde_top.txt`, records `runs/slice-09-outline.rst` and
-`runs/top-08-slice-09.rst`). These builds are incremental: each stage reran
+`runs/top-09-spine-delay-cells.rst`). These builds are incremental: each stage reran
 when its inputs' content changed. No clean rebuild (`make signoff` from an
 empty build folder) has been made with this commit's flow; the last one, on
 commit `9e9dbb0` with the first outline, ended in SIGNOFF PASS at both levels
 (`runs/clean-01-make-signoff.rst`). Flat timing over both levels passes setup,
-hold, insertion and skew at SS and FF, with 65.5 ps of skew, and every slice
+hold, insertion and skew at SS and FF, with 57.8 ps of skew, and every slice
 holds all its sinks within 51.9 ps. The RTL is frozen at commit `4a68b73`
 (`runs/rtl-freeze.rst`); the slice outline was changed after the freeze to
 meet the plan's 54% utilization, with no RTL change. The slice is 139.266 by
 98.850 um (13,766 um2) and the top 321.604 by 208.866 um (67,172 um2).
 
 Closed in this commit: slice utilization, 54.4% at placement against 54%,
-with the slice's clock window met at 51.8 ps (`runs/slice-09-outline.rst`).
+with the slice's clock window met at 51.9 ps (`runs/slice-09-outline.rst`).
 The tree builder had moved its branch buffers off the SRAMs into the middle
 channel, which left the eastern flops about 70 ps late; built without that,
 the tree needs 17 delay buffers in the clock ECO in place of 160.
@@ -47,12 +47,14 @@ the tree needs 17 delay buffers in the clock ECO in place of 160.
 Open, in `signoff/pending` with its figure and cause:
 
 - The spine's registers against the slices' combined clock window, flat
-  (`make flat-timing`): 426.0 to 469.4 ps against 403.9 to 463.4 ps at SS
-  (6.0 ps late), and 243.9 to 270.9 ps against 253.2 to 287.3 ps at FF
-  (9.3 ps early). The spine's arrivals scale by 1.74 from FF to SS and the
-  slices' by 1.61, so no single target fits both corners
-  (`runs/top-08-slice-09.rst`). Flat skew passes at 65.5 ps against 100 ps.
-  Top run 8 missed the same window at SS; the check did not judge it then.
+  (`make flat-timing`): at FF the earliest spine register lands at 254.8 ps
+  against the slices' 255.1 ps (0.3 ps early), with two more on the same
+  leaf within 0.7 ps of the edge; at SS the spine fits (432.8 to 461.4 ps
+  against 407.1 to 464.9 ps). Top run 9, whose spine delay chains were RVT,
+  missed by 6.0 ps at SS and 9.3 ps at FF; LVT chains built one buffer at a
+  time brought it to this (`runs/top-09-spine-delay-cells.rst`). Flat skew
+  passes at 57.8 ps against 100 ps. The check did not judge this window before
+  top run 9; top run 8 missed it at SS.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -63,22 +65,22 @@ Open, in `signoff/pending` with its figure and cause:
 | slice setup at SS, 5% OCV | 0 ps | +13.8 ps | slice sign-off, run 9 |
 | slice hold, every mode and corner | 0 ps | +2.9 ps at FF | slice sign-off, run 9 |
 | slice IR drop, VDD and VSS | 0.5% | 0.40% and 0.39% | slice sign-off, run 9 |
-| slice clock window, all sinks | 60 ps | 51.8 ps (SRAMs 216 to 233 ps, flops 231 to 268 ps from the slice's clock pin, SS) | `make slice-window`, run 9 |
+| slice clock window, all sinks | 60 ps | 51.9 ps (SRAMs 216 to 233 ps, flops 231 to 268 ps from the slice's clock pin, SS) | `make slice-window`, run 9 |
 | slice utilization at placement | 54% | 54.4% | `make check-floorplan`, run 9 |
 | slice region density at placement | 70% | channels 49.6 to 50.1%, control band 59.2%, east column 55.9% | `make check-floorplan`, run 9 |
-| top setup at SS and hold, every mode and corner | 0 ps | 0.0 ps and +6.6 ps | top sign-off, run 9 |
-| top clock-pin slew at TT | 60 ps | passes | top sign-off, run 9 |
-| top data slew, every corner | 0.32 ns | 0.2832 ns at SS | top sign-off, run 9 |
-| top IR drop, VDD and VSS | 2.0% | 1.50% and 1.80% | top sign-off, run 9 |
-| top DRC, LVS, equivalence, gate-level simulation | clean | clean | top sign-off, run 9 |
-| insertion, port to any sink, flat | 595 ps | 469.4 ps at SS, 287.3 ps at FF | `make flat-timing`, top run 9 |
-| skew, flat | 100 ps | 65.5 ps at SS, 43.3 ps at FF | `make flat-timing`, top run 9 |
-| each slice's window, flat | 60 ps | 51.9 ps at SS, 30.4 ps at FF | `make flat-timing`, top run 9 |
-| slices' windows aligned, flat | 10 ps | 7.6 ps at SS, 3.8 ps at FF | `make flat-timing`, top run 9 |
-| spine inside the slices' window, flat | inside | 6.0 ps late at SS, 9.3 ps early at FF (open) | `make flat-timing`, top run 9 |
-| hold buffers | 10% of cell area | slice 4.5%, top 5.1% | `make hold-share` |
+| top setup at SS and hold, every mode and corner | 0 ps | 0.0 ps and +7.3 ps | top sign-off, run 10 |
+| top clock-pin slew at TT | 60 ps | passes | top sign-off, run 10 |
+| top data slew, every corner | 0.32 ns | 0.2944 ns at SS | top sign-off, run 10 |
+| top IR drop, VDD and VSS | 2.0% | 1.50% and 1.80% | top sign-off, run 10 |
+| top DRC, LVS, equivalence, gate-level simulation | clean | clean | top sign-off, run 10 |
+| insertion, port to any sink, flat | 595 ps | 464.9 ps at SS, 288.5 ps at FF | `make flat-timing`, top run 10 |
+| skew, flat | 100 ps | 57.8 ps at SS, 33.7 ps at FF | `make flat-timing`, top run 10 |
+| each slice's window, flat | 60 ps | 51.9 ps at SS, 30.4 ps at FF | `make flat-timing`, top run 10 |
+| slices' windows aligned, flat | 10 ps | 5.9 ps at SS, 3.1 ps at FF | `make flat-timing`, top run 10 |
+| spine inside the slices' window, flat | inside | inside at SS; 0.3 ps early at FF (open) | `make flat-timing`, top run 10 |
+| hold buffers | 10% of cell area | slice 4.5%, top 4.9% | `make hold-share` |
 | SLVT cells | 32% | slice 12.7%, top 14.5% | `make vt-share` |
-| idle standard-cell power | 15% of full load | 5.50% (3.57 of 64.8 mW) | `make idle-power` |
+| idle standard-cell power | 15% of full load | 5.53% (3.58 of 64.8 mW) | `make idle-power` |
 | scan shift through every chain, flat routed netlists | all chains | 8 of 8 at each level | `make scan-shift` |
 | no unknown control output after reset (Icarus, four-state) | none | none | `make reset4` |
 
@@ -87,7 +89,7 @@ The placed slice's density and congestion maps of run 9 are
 0 global-route overflow, 84 of 1,040 density bins over 70%), and each own
 check has been seen to fail on a broken input (`runs/own-checks-faults.rst`).
 
-All layout figures and own checks come from slice run 9 and top run 9,
+All layout figures and own checks come from slice run 9 and top run 10,
 built by the flow of this commit. `make reset4` and `make wb-latency` were run
 on its RTL and synthesized netlists, and the bench figures come from the
 current commit. Figures that rest on the SRAM models are estimates, because their
@@ -106,7 +108,7 @@ timing views are typical only and their power is the planned 3.0 and 1.0 mW.
 - The slice's sinks fit the plan's 60 ps window only by an ECO that moves
   leaves and SRAMs with delay buffers after routing (17 buffers in run 9),
   and the later ECO rounds must keep every clock cell's flavour to hold it
-  (51.8 ps).
+  (51.9 ps).
 - The slice's hold margin at FF is 2.9 ps at sign-off (5.1 ps in run 7), and
   flat timing reads 3.7 ps.
 - The slice's flow repairs slew against the library's limit before routing;
@@ -118,7 +120,7 @@ timing views are typical only and their power is the planned 3.0 and 1.0 mW.
   caught only at sign-off. The top's flow caps data nets at 32 loads and
   repairs slew against 280 ps, since a 105-load net of run 6 routed to
   0.363 ns where the placement estimate read 0.156 ns; the worst routed slew
-  of run 9 is 0.2832 ns against 0.32 ns.
+  of run 10 is 0.2944 ns against 0.32 ns.
 - The spine's clock stage re-hangs registers that the tree builder put on far
   leaves, one BUFx8 each. This repairs a poor clustering after the fact.
 - The slice closes setup by 13.8 ps only after the ECO rounds swap near-critical
