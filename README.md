@@ -38,7 +38,7 @@ holds all its sinks within 51.9 ps. The RTL is frozen at commit `4a68b73`
 meet the plan's 54% utilization, with no RTL change. The slice is 139.266 by
 98.850 um (13,766 um2) and the top 321.604 by 208.866 um (67,172 um2).
 
-Closed in this commit: slice utilization, 54.4% at placement against 54%,
+Closed by commit `9f318ba`: slice utilization, 54.4% at placement against 54%,
 with the slice's clock window met at 51.9 ps (`runs/slice-09-outline.rst`).
 The tree builder had moved its branch buffers off the SRAMs into the middle
 channel, which left the eastern flops about 70 ps late; built without that,
@@ -48,8 +48,8 @@ Open, in `signoff/pending` with its figure and cause:
 
 - The spine's registers against the slices' combined clock window, flat
   (`make flat-timing`): at FF the earliest spine register lands at 254.8 ps
-  against the slices' 255.1 ps (0.3 ps early), with two more on the same
-  leaf within 0.7 ps of the edge; at SS the spine fits (432.8 to 461.4 ps
+  against the slices' 255.1 ps (0.3 ps early), and two more on the same
+  leaf land 0.4 and 0.7 ps inside it; at SS the spine fits (432.8 to 461.4 ps
   against 407.1 to 464.9 ps). Top run 9, whose spine delay chains were RVT,
   missed by 6.0 ps at SS and 9.3 ps at FF; LVT chains built one buffer at a
   time brought it to this (`runs/top-09-spine-delay-cells.rst`). Flat skew
