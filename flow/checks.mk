@@ -29,13 +29,16 @@ CHECK_FLOORPLAN_LEVELS ?= slice top
 VT_LIMIT_PCT := 32
 HOLD_LIMIT_PCT := 10
 
-.PHONY: reset4 wb-latency scan-shift vt-share hold-share idle-power check-floorplan maps faults slice-window
+.PHONY: reset4 wb-latency gating scan-shift vt-share hold-share idle-power check-floorplan maps faults slice-window
 
 reset4:
 	scripts/reset4.sh $(CHECKS_BUILD)/reset4 $(TOP_SYNTH) $(SLICE_SYNTH) $(RESET4_NETLISTS)
 
 wb-latency:
 	scripts/wb_latency.sh $(CHECKS_BUILD)/wb_latency
+
+gating:
+	scripts/gating.sh $(CHECKS_BUILD)/gating
 
 scan-shift:
 	scripts/scan_shift.sh $(CHECKS_BUILD)/scan \

@@ -22,11 +22,14 @@ TOP_STAMP := $(TOP_ENV) $(THREADS) $(DONT_USE_CELLS)
 # CLOCK
 # The spine's registers are balanced to the slices' registers, which land
 # 217 ps (mean) after the slice's clock pin at SS in the routed and extracted
-# slice of run 9 (252 ps in run 7, whose flops the slice-window check put
-# 35.3 ps later than run 9's). Flat timing of the two levels has read the same insertion as the
-# slice alone. Views written before the slice has a tree carry no insertion:
-# give 0 then.
-SLICE_INSERTION_PS ?= 217
+# slice of run 9. The spine's tree routes about 20 ps later than the clock
+# stage estimates it, and its delay chains grow more from FF to SS than the
+# slices' trees, so with 217 the routed spine sat in the late half of the
+# slices' window at SS and the early half at FF, with 0.5 ps to spare at SS
+# in a first trial of top run 11. The spine is aimed 4 ps earlier, which
+# leaves about 4 ps at each corner (runs/top-10-early-leaves). Views written
+# before the slice has a tree carry no insertion: give 0 then.
+SLICE_INSERTION_PS ?= 213
 
 # SCAN
 # The reset synchronizer stays out of the chains. Each chain leaves the spine

@@ -484,6 +484,82 @@ dict for {net_name pins} $groups {
   pad $net_name $pins $target $::delay_cell
 }
 
+# EARLY LEAVES
+# A chain at a group's root moves the whole group, and the group's leaves
+# still spread around its mean. In top run 10 the earliest leaf of the
+# spine's register tree (3 registers, 17 ps ahead of the target in this
+# stage's estimate) routed to 254.8 ps at FF, 0.3 ps ahead of the slices'
+# window, and five more leaves of that tree were 10 to 15 ps ahead
+# (runs/top-10-early-leaves). Every leaf more than 10 ps ahead of the
+# target gets one buffer between its driver and its own registers, of the
+# size that lands it nearest the target. A BUFx2 there added 32 to 37 ps,
+# far past the target, so each size is tried and taken out again before the
+# nearest is kept. Repeaters on the leaf stay on the driver, because in a
+# first trial two registers behind one followed the buffer and landed past
+# the slices' window at SS. Late leaves keep their place, since the outliers
+# above took the latest registers.
+proc split_leaf {leaf_net sinks master_name} {
+  set block [ord::get_db_block]
+  set driver [$leaf_net getFirstOutput]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] clk_leaf_delay_$::leaf_delays]
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  set buffer_net [odb::dbNet_create $block clk_leaf_delay_${::leaf_delays}_y]
+  $buffer_net setSigType CLOCK
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+  [$buffer findITerm A] connect $leaf_net
+  [$buffer findITerm Y] connect $buffer_net
+  incr ::leaf_delays
+  estimate_parasitics -placement
+  return $buffer
+}
+
+proc join_leaf {buffer} {
+  set leaf_net [[$buffer findITerm A] getNet]
+  set buffer_net [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  foreach iterm [$buffer_net getITerms] {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  odb::dbNet_destroy $buffer_net
+  estimate_parasitics -placement
+}
+
+set ::leaf_delays 0
+set leaf_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+dict for {net_name pins} $groups {
+  set leaves [dict create]
+  foreach pin $pins {
+    dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+  }
+  dict for {leaf_name leaf_pins} $leaves {
+    set before [mean_arrival $leaf_pins]
+    if {$before >= $target - 10.0} continue
+    set leaf_net [$block findNet $leaf_name]
+    set sinks [lmap pin $leaf_pins {sta::sta_to_db_pin $pin}]
+    set best ""
+    set best_error [expr {$target - $before}]
+    foreach cell $leaf_cells {
+      set buffer [split_leaf $leaf_net $sinks $cell]
+      set error [expr {abs([mean_arrival $leaf_pins] - $target)}]
+      join_leaf $buffer
+      if {$error < $best_error} {
+        set best $cell
+        set best_error $error
+      }
+    }
+    if {$best ne ""} {
+      split_leaf $leaf_net $sinks $best
+    }
+    puts [format "cts: leaf %s, %d sinks from %.1f to %.1f ps with %s" \
+      $leaf_name [llength $leaf_pins] $before [mean_arrival $leaf_pins] [expr {$best eq "" ? "no buffer" : $best}]]
+  }
+}
+
 detailed_placement
 estimate_parasitics -placement
 report_figures cts_built

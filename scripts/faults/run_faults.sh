@@ -107,6 +107,19 @@ patched_tree "$work/wb_tree" tests/wb_latency/fault_lost_row_write.patch
 expect wb_latency 'FAIL' \
   bash -c "cd '$work/wb_tree' && scripts/wb_latency.sh '$work/wb_work'"
 
+# CLOCK GATING (RTL)
+patched_tree "$work/slice_gate_tree" tests/gating/fault_slice_gate_open.patch
+expect gating_slice_gate_open 'gating: FAIL, open while quiet: u_slice0.u_root_gate' \
+  bash -c "cd '$work/slice_gate_tree' && scripts/gating.sh '$work/slice_gate_work'"
+
+patched_tree "$work/egress_stuck_tree" tests/gating/fault_egress_gate_stuck.patch
+expect gating_egress_gate_stuck 'gating: FAIL, open while quiet: u_egress.u_clock_gate' \
+  bash -c "cd '$work/egress_stuck_tree' && scripts/gating.sh '$work/egress_stuck_work'"
+
+patched_tree "$work/egress_busy_tree" tests/gating/fault_egress_gate_busy.patch
+expect gating_egress_gate_busy 'gating: FAIL, open while quiet: u_egress.u_clock_gate' \
+  bash -c "cd '$work/egress_busy_tree' && scripts/gating.sh '$work/egress_busy_work'"
+
 # FLAT TIMING
 # The function SDC with 400 ps of setup uncertainty in place of 25.
 sed 's/^set_clock_uncertainty -setup 25 /set_clock_uncertainty -setup 400 /' \

@@ -22,7 +22,9 @@ design review (`doc/design_review.rst`). Runs and their records are in
 
 **Both levels end in SIGNOFF PASS, but the design is not signed off: one of
 the project's own checks, the spine's clock window in flat timing, misses the
-plan by 0.3 ps.** On the builds of this commit's flow (slice run 9, top run 10),
+plan by 0.3 ps.** This commit changes the top's clock stage (a buffer on each leaf of the
+spine's tree more than 10 ps ahead of its target) and has not yet been built
+with it, so the figures below are still those of commit `e38edb5`'s flow. On those builds (slice run 9, top run 10),
 `signoff run signoff/rde_slice.toml --record` ends in SIGNOFF PASS with 28
 checks and `signoff run signoff/rde_top.toml --record` in SIGNOFF PASS with 29
 checks (verdict lines in `runs/signoff-rde_slice.txt` and
@@ -90,7 +92,7 @@ The placed slice's density and congestion maps of run 9 are
 check has been seen to fail on a broken input (`runs/own-checks-faults.rst`).
 
 All layout figures and own checks come from slice run 9 and top run 10,
-built by the flow of this commit. `make reset4` and `make wb-latency` were run
+built by the flow of commit `e38edb5`. `make reset4` and `make wb-latency` were run
 on its RTL and synthesized netlists, and the bench figures come from the
 current commit. Figures that rest on the SRAM models are estimates, because their
 timing views are typical only and their power is the planned 3.0 and 1.0 mW.
@@ -125,11 +127,16 @@ timing views are typical only and their power is the planned 3.0 and 1.0 mW.
   leaves, one BUFx8 each. This repairs a poor clustering after the fact.
 - The slice closes setup by 13.8 ps only after the ECO rounds swap near-critical
   cells to a faster flavour (756 cells before the clock ECO, 182 after it).
-- Mutation testing passes its bars, but these mutants survive the benches:
-  the clock-gate enables of the slice and the egress stuck at 1 (they change
-  power alone, which no port shows), and the first half address of a block's
-  row accesses inverted, which stores the halves swapped but consistently,
-  because the SRAM returns the old word during a write. The slice testbench
+- Mutation testing passes its bars, but four mutants survive the sign-off
+  benches, which may not look inside the design. Three change only clock
+  gating: the slice's root gate enable stuck at 1, and two terms of the
+  egress gate's enable (one stuck at 1, one inverted). `make gating` runs the
+  top's testbench on the RTL, counts the edges of every gated clock, and
+  catches all three, because each leaves a clock running in the idle test's
+  quiet window (`runs/own-checks-faults.rst`). The fourth inverts the first
+  half address of a block's row accesses, which stores the halves swapped
+  but consistently, because the SRAM returns the old word
+  during a write. No test catches it. The slice testbench
   (`tests/slice_tb.sv`), which drives the slice at its own ports as an eager
   spine, catches the lost-credit mutant that the top's bench cannot reach,
   since the spine waits for every initial credit.
@@ -154,7 +161,7 @@ OpenROAD flow scripts' ASAP7 platform in `$FLOW_HOME`, and the sign-off command
 | `make signoff` | every level from a clean checkout, then `signoff run` on each and the own checks |
 | `signoff run signoff/NAME.toml --record` | a level's sign-off, writing its main figures to `runs/signoff.csv` for the record check |
 | `make flat-timing` | flat timing over both levels at SS and FF, with insertion and skew per slice and SRAM group |
-| `make reset4`, `make wb-latency`, `make scan-shift`, `make vt-share`, `make hold-share`, `make idle-power`, `make check-floorplan` | the own checks of what `signoff` does not measure |
+| `make reset4`, `make wb-latency`, `make gating`, `make scan-shift`, `make vt-share`, `make hold-share`, `make idle-power`, `make check-floorplan` | the own checks of what `signoff` does not measure |
 | `make slice-window` | the routed slice's clock window at SS against the plan's 60 ps |
 | `make faults` | each own check once on a deliberately broken input, which it must fail (`runs/own-checks-faults.rst`) |
 | `make maps` | the placed slice's density map and its global route's congestion map, as pictures in `runs/` |
