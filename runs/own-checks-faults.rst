@@ -3,8 +3,9 @@ Own checks on bad inputs
 
 Each of the project's own checks was run once on a deliberately broken input
 by ``make faults`` (``scripts/faults/run_faults.sh``), on the databases and
-netlists of slice run 9 and top run 10. A case passes only when the check fails
-and prints the expected miss. All eleven were caught::
+netlists of the clean rebuild of slice run 9 and top run 11. A case passes
+only when the check fails and prints the expected miss. All fourteen were
+caught::
 
   fault check_floorplan_orientation: caught (FAIL  orientation u_bank0_ram0: is R0, wanted MY)
   fault check_floorplan_density: caught (FAIL  density channel 0: 197.9% (1274.7 um2 cells in 644.2 um2), wanted 70 at most)
@@ -15,9 +16,12 @@ and prints the expected miss. All eleven were caught::
   fault scan_shift: caught (scan_shift: FAIL at 2700.0 ns: chain 4: scan_out is x at bit 1)
   fault reset4: caught (reset4_gates: FAIL (log .../reset4_work/reset4_gates.log))
   fault wb_latency: caught (wb_latency: FAIL at 273.000 ns: slot 10: bank 0 macro 0 half 0 not written within 20 cycles)
+  fault gating_slice_gate_open: caught (gating: FAIL, open while quiet: u_slice0.u_root_gate u_slice1.u_root_gate u_slice2.u_root_gate u_slice3.u_root_gate)
+  fault gating_egress_gate_stuck: caught (gating: FAIL, open while quiet: u_egress.u_clock_gate)
+  fault gating_egress_gate_busy: caught (gating: FAIL, open while quiet: u_egress.u_clock_gate)
   fault flat_timing: caught (FAIL flat_timing ss)
   fault idle_power: caught (idle_power: FAIL, standard-cell idle power is 36.00% of full load, limit 15%)
-  faults: 11 caught, 0 missed
+  faults: 14 caught, 0 missed
 
 .. list-table::
    :header-rows: 1
@@ -55,6 +59,13 @@ and prints the expected miss. All eleven were caught::
    * - ``make wb-latency``
      - ``tests/wb_latency/fault_lost_row_write.patch`` applied to a copy of
        the RTL: the bank write enable never rises
+   * - ``make gating``
+     - each of ``tests/gating/fault_slice_gate_open.patch`` (the slices'
+       root gate enabled always), ``fault_egress_gate_stuck.patch`` (the
+       reset and result terms of the egress gate's enable replaced by 1) and
+       ``fault_egress_gate_busy.patch`` (its buffer term inverted) applied to
+       a copy of the RTL. These are the three clock-gate mutants that survive
+       the sign-off benches.
    * - ``make flat-timing``
      - the top's function SDC with 400 ps of setup uncertainty in place of
        25 ps; setup WNS read -361.2 ps at SS and -171.7 ps at FF
@@ -65,11 +76,13 @@ and prints the expected miss. All eleven were caught::
 
 ``make slice-window`` also failed on the first database of slice run 8, a
 real one (``runs/slice-08-outline-trial``), at 135.4 ps. ``make
-flat-timing`` now also judges the plan's clock windows; on top run 9 it
-fails them on the real design (the spine's window, ``runs/top-08-slice-09`` and ``runs/top-09-spine-delay-cells``),
-which ``signoff/pending`` lists.
+flat-timing`` also failed the spine's clock window on the real design of
+top runs 9 and 10 and of the first trial of run 11
+(``runs/top-08-slice-09``, ``runs/top-09-spine-delay-cells`` and
+``runs/top-10-early-leaves``).
 
 The idle-power case tests the script's reading and its limit, not a broken
 design: a real fault, the slice's root clock gate held open
 (``scripts/faults/idle_gate_open.patch``), changes the netlist, and its power
 would need a new synthesis and layout of the slice. That run was not made.
+``make gating`` shows the same fault in RTL simulation.

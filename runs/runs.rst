@@ -253,6 +253,33 @@ are estimates, because those models have typical timing only.
      - 0
      - 3,643
      - top-09-spine-delay-cells
+   * - top 11, first trial: a buffer on each early leaf, repeaters included
+     - final, flat timing (spine 9.2 ps late at SS)
+     - 0.0 (flow), 0.0 (flat)
+     - 0
+     - +7.2 (flow), +3.7 (flat)
+     - 0
+     - 0
+     - 3,644 (flow)
+     - top-10-early-leaves
+   * - top 11, second trial: the leaf's own registers only, spine aimed 4 ps earlier
+     - final, flat timing (pass), scan shift stopped on the netlist's names
+     - 0.0 (flow), 0.0 (flat)
+     - 0
+     - +7.2 (flow), +3.7 (flat)
+     - 0
+     - 0
+     - 3,644 (flow)
+     - top-10-early-leaves
+   * - clean rebuild of both levels (``make signoff``), commit ``a76b19f``: slice 9, top 11
+     - final, GDS, views, sign-off of both levels (pass), own checks (pass)
+     - 0.0 (top sign-off), +13.8 (slice)
+     - 0
+     - +7.3 (top sign-off), +2.9 (slice)
+     - 0
+     - 0
+     - 3,644 (top), 2,600 (slice)
+     - clean-02-make-signoff, top-10-early-leaves
 
 The main sign-off figures of each level are kept in ``signoff.csv``, which
 ``signoff run --record`` writes and the sign-off's record check compares.

@@ -20,43 +20,36 @@ design review (`doc/design_review.rst`). Runs and their records are in
 
 ## Status
 
-**Both levels end in SIGNOFF PASS, but the design is not signed off: one of
-the project's own checks, the spine's clock window in flat timing, misses the
-plan by 0.3 ps.** This commit changes the top's clock stage (a buffer on each leaf of the
-spine's tree more than 10 ps ahead of its target) and has not yet been built
-with it, so the figures below are still those of commit `e38edb5`'s flow. On those builds (slice run 9, top run 10),
-`signoff run signoff/rde_slice.toml --record` ends in SIGNOFF PASS with 28
-checks and `signoff run signoff/rde_top.toml --record` in SIGNOFF PASS with 29
-checks (verdict lines in `runs/signoff-rde_slice.txt` and
-`runs/signoff-rde_top.txt`, records `runs/slice-09-outline.rst` and
-`runs/top-09-spine-delay-cells.rst`). These builds are incremental: each stage reran
-when its inputs' content changed. No clean rebuild (`make signoff` from an
-empty build folder) has been made with this commit's flow; the last one, on
-commit `9e9dbb0` with the first outline, ended in SIGNOFF PASS at both levels
-(`runs/clean-01-make-signoff.rst`). Flat timing over both levels passes setup,
-hold, insertion and skew at SS and FF, with 57.8 ps of skew, and every slice
-holds all its sinks within 51.9 ps. The RTL is frozen at commit `4a68b73`
-(`runs/rtl-freeze.rst`); the slice outline was changed after the freeze to
-meet the plan's 54% utilization, with no RTL change. The slice is 139.266 by
-98.850 um (13,766 um2) and the top 321.604 by 208.866 um (67,172 um2).
+**Both levels end in SIGNOFF PASS, and every own check passes, on a clean
+rebuild of commit `a76b19f`.** `make signoff SIGNOFF_JOBS=8` ran on a fresh
+clone with an empty build folder and built both levels from RTL to GDS and
+views (slice run 9, byte for byte the databases of the earlier incremental
+build, and top run 11). On that build, `signoff run signoff/rde_slice.toml
+--record` ends in SIGNOFF PASS with 28 checks and `signoff run
+signoff/rde_top.toml --record` in SIGNOFF PASS with 29 checks (verdict lines
+in `runs/signoff-rde_slice.txt` and `runs/signoff-rde_top.txt`, records
+`runs/slice-09-outline.rst`, `runs/top-10-early-leaves.rst` and
+`runs/clean-02-make-signoff.rst`). Flat timing over both levels passes setup,
+hold, insertion, skew and the plan's three clock windows at SS and FF. The
+RTL is frozen at commit `4a68b73` (`runs/rtl-freeze.rst`). The slice outline
+was changed after the freeze to meet the plan's 54% utilization, with no RTL
+change. The slice is 139.266 by 98.850 um (13,766 um2) and the top 321.604
+by 208.866 um (67,172 um2).
+
+Closed by commit `a76b19f`: the spine's registers inside the slices'
+combined clock window. Top run 10 put one leaf of the spine's register tree
+0.3 ps ahead of the window at FF. The clock stage now gives each leaf that
+lands more than 10 ps ahead of its goal a buffer of the size that brings it
+nearest, and aims the spine 4 ps earlier. The spine lands at 436.3 to
+461.8 ps against the slices' 407.8 to 463.8 ps at SS, and at 259.9 to
+276.1 ps against 255.4 to 287.4 ps at FF (`runs/top-10-early-leaves.rst`).
+Nothing is listed in `signoff/pending`.
 
 Closed by commit `9f318ba`: slice utilization, 54.4% at placement against 54%,
 with the slice's clock window met at 51.9 ps (`runs/slice-09-outline.rst`).
-The tree builder had moved its branch buffers off the SRAMs into the middle
-channel, which left the eastern flops about 70 ps late; built without that,
-the tree needs 17 delay buffers in the clock ECO in place of 160.
 
-Open, in `signoff/pending` with its figure and cause:
-
-- The spine's registers against the slices' combined clock window, flat
-  (`make flat-timing`): at FF the earliest spine register lands at 254.8 ps
-  against the slices' 255.1 ps (0.3 ps early), and two more on the same
-  leaf land 0.4 and 0.7 ps inside it; at SS the spine fits (432.8 to 461.4 ps
-  against 407.1 to 464.9 ps). Top run 9, whose spine delay chains were RVT,
-  missed by 6.0 ps at SS and 9.3 ps at FF; LVT chains built one buffer at a
-  time brought it to this (`runs/top-09-spine-delay-cells.rst`). Flat skew
-  passes at 57.8 ps against 100 ps. The check did not judge this window before
-  top run 9; top run 8 missed it at SS.
+Open: nothing against a target. The margins that are thinnest are listed
+under known weaknesses.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -70,19 +63,20 @@ Open, in `signoff/pending` with its figure and cause:
 | slice clock window, all sinks | 60 ps | 51.9 ps (SRAMs 216 to 233 ps, flops 231 to 268 ps from the slice's clock pin, SS) | `make slice-window`, run 9 |
 | slice utilization at placement | 54% | 54.4% | `make check-floorplan`, run 9 |
 | slice region density at placement | 70% | channels 49.6 to 50.1%, control band 59.2%, east column 55.9% | `make check-floorplan`, run 9 |
-| top setup at SS and hold, every mode and corner | 0 ps | 0.0 ps and +7.3 ps | top sign-off, run 10 |
-| top clock-pin slew at TT | 60 ps | passes | top sign-off, run 10 |
-| top data slew, every corner | 0.32 ns | 0.2944 ns at SS | top sign-off, run 10 |
-| top IR drop, VDD and VSS | 2.0% | 1.50% and 1.80% | top sign-off, run 10 |
-| top DRC, LVS, equivalence, gate-level simulation | clean | clean | top sign-off, run 10 |
-| insertion, port to any sink, flat | 595 ps | 464.9 ps at SS, 288.5 ps at FF | `make flat-timing`, top run 10 |
-| skew, flat | 100 ps | 57.8 ps at SS, 33.7 ps at FF | `make flat-timing`, top run 10 |
-| each slice's window, flat | 60 ps | 51.9 ps at SS, 30.4 ps at FF | `make flat-timing`, top run 10 |
-| slices' windows aligned, flat | 10 ps | 5.9 ps at SS, 3.1 ps at FF | `make flat-timing`, top run 10 |
-| spine inside the slices' window, flat | inside | inside at SS; 0.3 ps early at FF (open) | `make flat-timing`, top run 10 |
-| hold buffers | 10% of cell area | slice 4.5%, top 4.9% | `make hold-share` |
-| SLVT cells | 32% | slice 12.7%, top 14.5% | `make vt-share` |
-| idle standard-cell power | 15% of full load | 5.53% (3.58 of 64.8 mW) | `make idle-power` |
+| top setup at SS and hold, every mode and corner | 0 ps | 0.0 ps and +7.3 ps | top sign-off, run 11 |
+| top clock-pin slew at TT | 60 ps | passes | top sign-off, run 11 |
+| top data slew, every corner | 0.32 ns | 0.2891 ns at SS | top sign-off, run 11 |
+| top IR drop, VDD and VSS | 2.0% | 1.50% and 1.80% | top sign-off, run 11 |
+| top DRC, LVS, equivalence, gate-level simulation | clean | clean | top sign-off, run 11 |
+| insertion, port to any sink, flat | 595 ps | 463.8 ps at SS, 287.4 ps at FF | `make flat-timing`, top run 11 |
+| skew, flat | 100 ps | 56.0 ps at SS, 32.0 ps at FF | `make flat-timing`, top run 11 |
+| each slice's window, flat | 60 ps | 51.9 ps at SS, 30.4 ps at FF | `make flat-timing`, top run 11 |
+| slices' windows aligned, flat | 10 ps | 4.1 ps at SS, 1.6 ps at FF | `make flat-timing`, top run 11 |
+| spine inside the slices' window, flat | inside | inside at both corners, 2.0 ps to spare at SS (late side) and 4.5 ps at FF (early side) | `make flat-timing`, top run 11 |
+| hold buffers | 10% of cell area | slice 4.5%, top 4.9% | `make hold-share`, top run 11 |
+| SLVT cells | 32% | slice 12.7%, top 14.5% | `make vt-share`, top run 11 |
+| idle standard-cell power | 15% of full load | 5.56% (3.61 of 64.9 mW) | `make idle-power`, top run 11 |
+| gated clocks in the idle test's quiet window (RTL) | none running | 0 edges on all 7 gated clocks in 2,000 cycles | `make gating` |
 | scan shift through every chain, flat routed netlists | all chains | 8 of 8 at each level | `make scan-shift` |
 | no unknown control output after reset (Icarus, four-state) | none | none | `make reset4` |
 
@@ -91,22 +85,28 @@ The placed slice's density and congestion maps of run 9 are
 0 global-route overflow, 84 of 1,040 density bins over 70%), and each own
 check has been seen to fail on a broken input (`runs/own-checks-faults.rst`).
 
-All layout figures and own checks come from slice run 9 and top run 10,
-built by the flow of commit `e38edb5`. `make reset4` and `make wb-latency` were run
-on its RTL and synthesized netlists, and the bench figures come from the
-current commit. Figures that rest on the SRAM models are estimates, because their
-timing views are typical only and their power is the planned 3.0 and 1.0 mW.
+All layout figures and own checks come from slice run 9 and top run 11 of
+the clean rebuild of commit `a76b19f` (`runs/clean-02-make-signoff.rst`).
+`make reset4`, `make wb-latency` and `make gating` were run on its RTL and
+synthesized netlists, and the bench figures come from the same commit.
+Figures that rest on the SRAM models are estimates, because their timing
+views are typical only and their power is the planned 3.0 and 1.0 mW.
 
 ## Known weaknesses
 
-- The tree builder is not repeatable at ten threads: three runs of the top's
-  clock stage from one placed database gave 25,821, 25,822 and 25,824 cells.
-  It now runs on one thread, where two runs gave the same cells, places and
-  connections, though not byte-identical database files
-  (`runs/top-07-cts-one-thread.rst`). Whether a clean rebuild now repeats the
-  whole top was not tried, and the top's sign-off setup slack is 0.0 ps, so a
-  rebuild that differs could miss.
-
+- The top's sign-off setup slack is 0.0 ps, since repair stops at zero, and
+  the spine fits the slices' clock window with 2.0 ps to spare at SS and
+  4.5 ps at FF. The clean rebuild repeated the slice byte for byte and the
+  top through placement. The tree builder was not repeatable at ten threads
+  (three runs of the top's clock stage from one placed database gave 25,821,
+  25,822 and 25,824 cells) and runs on one thread (`runs/top-07-cts-one-thread.rst`).
+  A change anywhere ahead of the top's clock stage can move the spine's
+  routed arrivals by a few picoseconds, as the first trial of top run 11
+  showed (`runs/top-10-early-leaves.rst`).
+- The spine's clock stage balances on its own placement estimate, which the
+  routed tree exceeds by 20 to 33 ps depending on the group, and fits the
+  spine's leaves with whole buffers. Flat timing is the only judge of the
+  result.
 - The slice's sinks fit the plan's 60 ps window only by an ECO that moves
   leaves and SRAMs with delay buffers after routing (17 buffers in run 9),
   and the later ECO rounds must keep every clock cell's flavour to hold it
@@ -122,7 +122,7 @@ timing views are typical only and their power is the planned 3.0 and 1.0 mW.
   caught only at sign-off. The top's flow caps data nets at 32 loads and
   repairs slew against 280 ps, since a 105-load net of run 6 routed to
   0.363 ns where the placement estimate read 0.156 ns; the worst routed slew
-  of run 10 is 0.2944 ns against 0.32 ns.
+  of run 11 is 0.2891 ns against 0.32 ns.
 - The spine's clock stage re-hangs registers that the tree builder put on far
   leaves, one BUFx8 each. This repairs a poor clustering after the fact.
 - The slice closes setup by 13.8 ps only after the ECO rounds swap near-critical
