@@ -21,10 +21,12 @@ design review (`doc/design_review.rst`). Runs and their records are in
 ## Status
 
 **Both levels end in SIGNOFF PASS, and every own check passes, on a clean
-rebuild of commit `a76b19f`.** `make signoff SIGNOFF_JOBS=8` ran on a fresh
-clone with an empty build folder and built both levels from RTL to GDS and
-views (slice run 9, byte for byte the databases of the earlier incremental
-build, and top run 11). On that build, `signoff run signoff/rde_slice.toml
+rebuild of commit `a76b19f`.** A fresh clone with an empty build folder
+built both levels from RTL to GDS and views: the slice and the top's
+placement under commit `71bac31`, whose flow for those stages is the same,
+and the rest under `a76b19f` by `make signoff SIGNOFF_JOBS=8` (slice run 9,
+byte for byte the databases of the earlier incremental build, and top run
+11). On that build, `signoff run signoff/rde_slice.toml
 --record` ends in SIGNOFF PASS with 28 checks and `signoff run
 signoff/rde_top.toml --record` in SIGNOFF PASS with 29 checks (verdict lines
 in `runs/signoff-rde_slice.txt` and `runs/signoff-rde_top.txt`, records
@@ -47,6 +49,9 @@ Nothing is listed in `signoff/pending`.
 
 Closed by commit `9f318ba`: slice utilization, 54.4% at placement against 54%,
 with the slice's clock window met at 51.9 ps (`runs/slice-09-outline.rst`).
+
+The test command (`bash .ci/run`) passed all 12 steps on commit `fde2643`
+in a fresh clone with an empty HOME.
 
 Open: nothing against a target. The margins that are thinnest are listed
 under known weaknesses.
