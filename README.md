@@ -138,10 +138,17 @@ views are typical only and their power is the planned 3.0 and 1.0 mW.
   egress gate's enable (one stuck at 1, one inverted). `make gating` runs the
   top's testbench on the RTL, counts the edges of every gated clock, and
   catches all three, because each leaves a clock running in the idle test's
-  quiet window (`runs/own-checks-faults.rst`). The fourth inverts the first
-  half address of a block's row accesses, which stores the halves swapped
-  but consistently, because the SRAM returns the old word
-  during a write. No test catches it. The slice testbench
+  quiet window (`runs/own-checks-faults.rst`). The fourth starts bank 0's row
+  pair on the odd row. The second access of each block then becomes a write,
+  the halves are stored in swapped rows, and the lanes still receive the
+  right half 1 only because the SRAM model returns the old word during a
+  write. Traced over 160 runs of the slice testbench, the slice's ports were
+  equal on every cycle with and without it, and no legal input sequence was
+  found that tells them apart, so no test catches it. A formal proof at the
+  slice's ports was not attempted, because it would need both banks' memories
+  inside the miter. With a macro that gives undefined or new data during a
+  write, this mutant would corrupt half 1 of every bank-0 block that adds to
+  an open slot. The slice testbench
   (`tests/slice_tb.sv`), which drives the slice at its own ports as an eager
   spine, catches the lost-credit mutant that the top's bench cannot reach,
   since the spine waits for every initial credit.
