@@ -32,6 +32,7 @@ handoff: all $(TOP_VIEWS)/$(TOP)_ss.lib $(TOP_VIEWS)/$(TOP)_tt.lib $(TOP_VIEWS)/
 	cp $(TOP_DIR)/final.spef $(HANDOFF)/$(TOP).spef
 	cp $(SLICE_DIR)/final.spef $(HANDOFF)/$(SLICE).spef
 	cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc $(HANDOFF)/
+	cp constraints/$(SLICE)_func.sdc constraints/$(SLICE)_shift.sdc $(HANDOFF)/
 
 # SIGN-OFF
 # Every level from its sources to GDS, then the sign-off command on each

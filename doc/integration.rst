@@ -21,13 +21,18 @@ Views
    * - abstract
      - ``rde_top.lef``, ``rde_slice.lef``
    * - timing
-     - ``rde_top_<corner>.lib``, ``rde_slice_<corner>.lib`` for SS and FF
+     - ``rde_top_<corner>.lib``, ``rde_slice_<corner>.lib`` for SS, TT and FF
    * - netlist
      - ``rde_top.v``, ``rde_slice.v``
    * - parasitics
      - ``rde_top.spef``, ``rde_slice.spef``
    * - constraints
-     - ``rde_top_func.sdc``, ``rde_top_shift.sdc``
+     - ``rde_top_func.sdc``, ``rde_top_shift.sdc``, and the slice's budget in
+       ``rde_slice_func.sdc`` and ``rde_slice_shift.sdc``
+   * - clock report
+     - ``rde_top_clock_ss.txt``, ``rde_top_clock_ff.txt``: insertion and skew
+       per slice, per SRAM group and for the spine, from the flat extracted
+       run (written by ``make flat-timing``, which ``make signoff`` runs)
 
 The SRAMs are the ASAP7 platform's fakeram macros. Their timing views are
 typical only, so every figure that rests on them is an estimate, and sign-off
@@ -84,7 +89,9 @@ Timing budgets
      - 40% of the 10 ns shift period
 
 Budgets count from the mean clock arrival at the port registers, which every
-port has. The drivers are BUFx4 and the loads 4 fF.
+port has. The SDC files take that arrival from ``at_mean_arrival`` in the
+sign-off command's ``sdc.tcl``, so they read only where that command is
+installed. The drivers are BUFx4 and the loads 4 fF.
 
 Inside the macro, the slice boundary has its own budget: the spine side of
 every crossing takes 300 ps, and the slice assumes a source latency of 150 ps

@@ -92,7 +92,7 @@ $(TOP_FINAL_NETLIST): $(TOP_FINAL_ODB)
 # silently makes an empty stand-in, which places the mirrored slices one width off, so the slice LEF is given
 # by its absolute path.
 $(TOP_DIR)/gds.inputs: $(TOP_FINAL_ODB) FORCE
-	$(call stamp,$(TOP_FINAL_ODB) $(SLICE_GDS) $(SLICE_LEF) flow/stream_gds.py,$(CELL_GDS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(abspath $(SLICE_LEF)))
+	$(call stamp,$(TOP_FINAL_ODB) $(SLICE_GDS) $(SLICE_LEF) flow/stream_gds.py,$(CELL_GDS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
 
 $(TOP_GDS): $(TOP_DIR)/gds.inputs
 	@DESIGN=$(TOP) DEF=$(TOP_DIR)/final.def OUT=$@ MACRO_LEFS="$(MACRO_LEFS) $(abspath $(SLICE_LEF))" CELL_GDS="$(CELL_GDS) $(SLICE_GDS)" \
@@ -124,4 +124,7 @@ flat-timing:
 	    sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
 	    > $(FLAT_DIR)/flat_$$corner.log 2>&1 || status=1; \
 	  grep -A40 "^corner" $(FLAT_DIR)/flat_$$corner.log || tail -5 $(FLAT_DIR)/flat_$$corner.log; \
+	  if [ -f $(FLAT_DIR)/summary_$$corner.txt ]; then \
+	    mkdir -p $(HANDOFF) && cp $(FLAT_DIR)/summary_$$corner.txt $(HANDOFF)/$(TOP)_clock_$$corner.txt; \
+	  fi; \
 	done; exit $$status

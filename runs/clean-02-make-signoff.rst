@@ -69,6 +69,12 @@ Flat timing (``make flat-timing``) on this build:
    * - setup and hold WNS
      - 0.0 and +6.8 ps
      - +89.5 and +3.7 ps
+   * - setup WNS at edge-triggered endpoints
+     - +13.8 ps (``u_slice0/u_lanes.write_row[275]``)
+     - +204.2 ps (``u_egress.egr_data[125]``)
+   * - lock-up latches that borrow, and the most borrowed
+     - 18 of 32, 117.8 ps
+     - 0 of 32
    * - insertion (limit 595 ps) and skew (limit 100 ps)
      - 463.8 and 56.0 ps
      - 287.4 and 32.0 ps
@@ -81,6 +87,11 @@ Flat timing (``make flat-timing``) on this build:
    * - spine against the slices' window
      - 436.3 to 461.8 against 407.8 to 463.8 ps
      - 259.9 to 276.1 against 255.4 to 287.4 ps
+
+The setup WNS of 0.0 ps at SS, at the top's sign-off and in flat timing,
+is that of the scan chains' lock-up latches, which report a slack of exactly
+zero while they borrow. The last two rows come from a later version of
+``make flat-timing`` that reads the flops apart, run on the same build.
 
 The own checks of ``make signoff`` passed on this build: ``make reset4``
 (RTL and both synthesized netlists), ``make wb-latency``, ``make gating``

@@ -43,6 +43,36 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $out_dir/hold_$corner.rpt
 report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical_$corner.rpt
 
+# A lock-up latch that borrows reports a slack of exactly zero, which hides
+# the margin at the flops. The worst edge-triggered endpoint is read apart.
+set latch_pins [sta::all_registers -level_sensitive -data_pins]
+set register_slack ""
+foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 -endpoint_path_count 1] {
+  set endpoint [get_property $path_end endpoint]
+  if {$endpoint in $latch_pins} continue
+  set register_slack [sta::time_ui_sta [get_property $path_end slack]]
+  set register_endpoint [get_full_name $endpoint]
+  break
+}
+if {$register_slack eq ""} {
+  puts "FAIL flat_timing: no edge-triggered endpoint among the 1000 worst setup paths"
+  exit 1
+}
+report_checks -path_delay max -to $latch_pins -group_path_count 1000 -endpoint_path_count 1 -digits 1 \
+  > $out_dir/latch_setup_$corner.rpt
+set borrow 0.0
+set borrowing 0
+set handle [open $out_dir/latch_setup_$corner.rpt]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^\s*(-?[0-9.]+)\s+[-0-9.]+\s+time borrowed from endpoint} $line -> time]} {
+    if {$time > 0.0} {
+      incr borrowing
+    }
+    set borrow [expr {max($borrow, $time)}]
+  }
+}
+close $handle
+
 # CLOCK ARRIVALS
 # Late arrival of the rising edge at every register and SRAM clock pin, counted from the core_clk port.
 proc late_arrival {pin} {
@@ -89,6 +119,8 @@ set lines {}
 lappend lines [format "corner %s" $corner]
 lappend lines [format "setup WNS %.1f ps, TNS %.1f ps" [expr {$setup_slack * 1e12}] [expr {$setup_tns * 1e12}]]
 lappend lines [format "hold WNS %.1f ps, TNS %.1f ps" [expr {$hold_slack * 1e12}] [expr {$hold_tns * 1e12}]]
+lappend lines [format "setup WNS at edge-triggered endpoints %.1f ps (%s)" [expr {$register_slack * 1e12}] $register_endpoint]
+lappend lines [format "lock-up latches: %d of %d borrow, at most %.1f ps" $borrowing [llength $latch_pins] $borrow]
 lappend lines [format "%-22s %6s %8s %8s %8s" group sinks earliest latest spread]
 set all {}
 foreach group [lsort [dict keys $arrivals]] {

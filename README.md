@@ -68,7 +68,7 @@ under known weaknesses.
 | slice clock window, all sinks | 60 ps | 51.9 ps (SRAMs 216 to 233 ps, flops 231 to 268 ps from the slice's clock pin, SS) | `make slice-window`, run 9 |
 | slice utilization at placement | 54% | 54.4% | `make check-floorplan`, run 9 |
 | slice region density at placement | 70% | channels 49.6 to 50.1%, control band 59.2%, east column 55.9% | `make check-floorplan`, run 9 |
-| top setup at SS and hold, every mode and corner | 0 ps | 0.0 ps and +7.3 ps | top sign-off, run 11 |
+| top setup at SS and hold, every mode and corner | 0 ps | 0.0 ps (lock-up latches that borrow), +18.3 ps at flops, and +7.3 ps hold | top sign-off, run 11 |
 | top clock-pin slew at TT | 60 ps | passes | top sign-off, run 11 |
 | top data slew, every corner | 0.32 ns | 0.2891 ns at SS | top sign-off, run 11 |
 | top IR drop, VDD and VSS | 2.0% | 1.50% and 1.80% | top sign-off, run 11 |
@@ -99,8 +99,13 @@ views are typical only and their power is the planned 3.0 and 1.0 mW.
 
 ## Known weaknesses
 
-- The top's sign-off setup slack is 0.0 ps, since repair stops at zero, and
-  the spine fits the slices' clock window with 2.0 ps to spare at SS and
+- The top's sign-off setup slack of 0.0 ps is that of the 32 lock-up latches
+  in the scan chains, which borrow up to 121 ps at SS in function mode, where
+  the slices' `scan_out` arcs reach them after the latch opens. Their outputs
+  feed only scan inputs, which `scan_en` = 0 shuts in function. The worst
+  flop endpoint has +18.3 ps (`u_egress.egr_data[113]` from `egr_ready`, in
+  the sign-off's own slack list), and flat timing reads +13.8 ps at SS inside
+  slice 0. The spine fits the slices' clock window with 2.0 ps to spare at SS and
   4.5 ps at FF. The clean rebuild repeated the slice byte for byte and the
   top through placement. The tree builder was not repeatable at ten threads
   (three runs of the top's clock stage from one placed database gave 25,821,
