@@ -50,8 +50,11 @@ Nothing is listed in `signoff/pending`.
 Closed by commit `9f318ba`: slice utilization, 54.4% at placement against 54%,
 with the slice's clock window met at 51.9 ps (`runs/slice-09-outline.rst`).
 
-The test command (`bash .ci/run`) passed all 12 steps on commit `fde2643`
-in a fresh clone with an empty HOME.
+The test command (`bash .ci/run`) passed all 12 steps on commit `ecbb1a9`
+in a fresh clone with an empty HOME. On the same build, with the top's GDS
+streamed again from the same routed database under `ecbb1a9`, `signoff run
+signoff/rde_top.toml` ended in SIGNOFF PASS with 30 checks, its record check
+among them, which found run 11's figures unchanged.
 
 Open: nothing against a target. The margins that are thinnest are listed
 under known weaknesses.
