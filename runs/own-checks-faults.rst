@@ -4,7 +4,7 @@ Own checks on bad inputs
 Each of the project's own checks was run once on a deliberately broken input
 by ``make faults`` (``scripts/faults/run_faults.sh``), on the databases and
 netlists of the clean rebuild of slice run 9 and top run 11. A case passes
-only when the check fails and prints the expected miss. All fourteen were
+only when the check fails and prints the expected miss. All fifteen were
 caught::
 
   fault check_floorplan_orientation: caught (FAIL  orientation u_bank0_ram0: is R0, wanted MY)
@@ -16,12 +16,13 @@ caught::
   fault scan_shift: caught (scan_shift: FAIL at 2700.0 ns: chain 4: scan_out is x at bit 1)
   fault reset4: caught (reset4_gates: FAIL (log .../reset4_work/reset4_gates.log))
   fault wb_latency: caught (wb_latency: FAIL at 273.000 ns: slot 10: bank 0 macro 0 half 0 not written within 20 cycles)
+  fault wb_latency_row_pair_swap: caught (wb_latency: FAIL at 313.040 ns: slot 44: row 44 element 0 holds sum -1 and vote -1, expected 1)
   fault gating_slice_gate_open: caught (gating: FAIL, open while quiet: u_slice0.u_root_gate u_slice1.u_root_gate u_slice2.u_root_gate u_slice3.u_root_gate)
   fault gating_egress_gate_stuck: caught (gating: FAIL, open while quiet: u_egress.u_clock_gate)
   fault gating_egress_gate_busy: caught (gating: FAIL, open while quiet: u_egress.u_clock_gate)
   fault flat_timing: caught (FAIL flat_timing ss)
   fault idle_power: caught (idle_power: FAIL, standard-cell idle power is 36.00% of full load, limit 15%)
-  faults: 14 caught, 0 missed
+  faults: 15 caught, 0 missed
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +59,10 @@ caught::
        show the fault)
    * - ``make wb-latency``
      - ``tests/wb_latency/fault_lost_row_write.patch`` applied to a copy of
-       the RTL: the bank write enable never rises
+       the RTL: the bank write enable never rises. Also
+       ``fault_row_pair_swap.patch``, the mutant that starts bank 0's row
+       pair on the odd row and survives the sign-off benches; the rows read
+       back by the bit map show both halves swapped (88 wrong elements)
    * - ``make gating``
      - each of ``tests/gating/fault_slice_gate_open.patch`` (the slices'
        root gate enabled always), ``fault_egress_gate_stuck.patch`` (the

@@ -107,6 +107,10 @@ patched_tree "$work/wb_tree" tests/wb_latency/fault_lost_row_write.patch
 expect wb_latency 'FAIL' \
   bash -c "cd '$work/wb_tree' && scripts/wb_latency.sh '$work/wb_work'"
 
+patched_tree "$work/row_swap_tree" tests/wb_latency/fault_row_pair_swap.patch
+expect wb_latency_row_pair_swap 'wb_latency: FAIL at .* slot 44: row 44 element' \
+  bash -c "cd '$work/row_swap_tree' && scripts/wb_latency.sh '$work/row_swap_work'"
+
 # CLOCK GATING (RTL)
 patched_tree "$work/slice_gate_tree" tests/gating/fault_slice_gate_open.patch
 expect gating_slice_gate_open 'gating: FAIL, open while quiet: u_slice0.u_root_gate' \

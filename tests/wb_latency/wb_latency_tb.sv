@@ -7,8 +7,10 @@
       if (^{dut.INST.we, dut.INST.addr} === 1'bx)                            \
         fail($sformatf("%s: enabled with we=%b addr=%h",                     \
                        `"INST`", dut.INST.we, dut.INST.addr));                \
-      else if (dut.INST.we === 1'b1)                                         \
+      else if (dut.INST.we === 1'b1) begin                                   \
         write_edge[BANK][MACRO][dut.INST.addr] = edge_index;                 \
+        write_data[BANK][MACRO][dut.INST.addr] = dut.INST.wdata;             \
+      end                                                                    \
     end
 
 module wb_latency_tb;
@@ -96,7 +98,8 @@ module wb_latency_tb;
   always @(negedge core_clk) res_credit <= (rst_n === 1'b1 && res_valid === 1'b1);
 
   // SRAM WRITES
-  int write_edge[2][3][256];
+  int           write_edge[2][3][256];
+  logic [127:0] write_data[2][3][256];
 
   initial
     foreach (write_edge[bank, macro, row])
@@ -108,6 +111,60 @@ module wb_latency_tb;
   `WATCH_WRITES(1, 0, u_bank1_ram0)
   `WATCH_WRITES(1, 1, u_bank1_ram1)
   `WATCH_WRITES(1, 2, u_bank1_ram2)
+
+  // ROW CONTENTS
+  // Each scale is 1.0 at exponent 127, so A = 1 and every open slot holds
+  // S[i] = V[i] = the sum of its contributions' signs. The rows are read by
+  // the specification's bit map, so a half stored in the other row of its
+  // pair fails even where the slice's ports cannot show it.
+  int expected_count[256][32];
+  bit slot_open[256];
+
+  task automatic apply_block(input logic [7:0] local_slot, input logic [31:0] signs);
+    for (int element = 0; element < 32; element++) begin
+      int contribution = signs[element] ? -1 : 1;
+      if (slot_open[local_slot])
+        expected_count[local_slot][element] += contribution;
+      else
+        expected_count[local_slot][element] = contribution;
+    end
+  endtask
+
+  task automatic check_rows(input logic [7:0] local_slot);
+    int bank = local_slot[0];
+
+    for (int half = 0; half < 2; half++) begin
+      logic [7:0]   row;
+      logic [383:0] word;
+      logic [79:0]  votes;
+
+      row   = {local_slot[7:1], half[0]};
+      word  = {write_data[bank][2][row], write_data[bank][1][row], write_data[bank][0][row]};
+      votes = {word[383:351], word[255:223], word[127:114]};
+
+      for (int lane = 0; lane < 16; lane++) begin
+        int          element = 16 * half + lane;
+        int          offset;
+        logic [18:0] sum_bits;
+        logic [4:0]  vote_bits;
+
+        if (lane < 6)
+          offset = 19 * lane;
+        else if (lane < 11)
+          offset = 128 + 19 * (lane - 6);
+        else
+          offset = 256 + 19 * (lane - 11);
+        sum_bits  = word[offset +: 19];
+        vote_bits = votes[5 * lane +: 5];
+
+        if ($signed(sum_bits) != expected_count[local_slot][element]
+            || $signed(vote_bits) != expected_count[local_slot][element])
+          fail($sformatf("slot %h: row %h element %0d holds sum %0d and vote %0d, expected %0d",
+                         local_slot, row, element, $signed(sum_bits), $signed(vote_bits),
+                         expected_count[local_slot][element]));
+      end
+    end
+  endtask
 
   // ONE BLOCK
   // Sends a gradient block for a local slot, then finds the edge, counted
@@ -158,6 +215,11 @@ module wb_latency_tb;
       end
     end
 
+    apply_block(local_slot, signs);
+    slot_open[local_slot] = !completes;
+    if (written && !completes)
+      check_rows(local_slot);
+
     if (written) begin
       latency = (half_edge[0] > half_edge[1] ? half_edge[0] : half_edge[1]) - capture_edge;
       $display("wb_latency: slot %h bank %0d: half 0 written at edge %0d, half 1 at edge %0d",
@@ -168,7 +230,8 @@ module wb_latency_tb;
   endtask
 
   // SEQUENCE
-  // Isolated blocks to both banks, as a first and as a later contribution.
+  // Isolated blocks to both banks, as a first and as a later contribution,
+  // with the open slots' rows read back after each write-back.
   initial begin
     repeat (RESET_CYCLES) @(negedge core_clk);
     rst_n = 1'b1;
@@ -188,6 +251,12 @@ module wb_latency_tb;
       send_block(8'h44, 4'd2, 1'b1, 32'h0F0F_F0F0);
       send_block(8'h91, 4'd2, 1'b0, 32'h1234_5678);
       send_block(8'h91, 4'd2, 1'b1, 32'h8765_4321);
+      send_block(8'h6A, 4'd3, 1'b0, 32'hFF00_00FF);
+      send_block(8'h6A, 4'd3, 1'b0, 32'h0F0F_3C3C);
+      send_block(8'h6A, 4'd3, 1'b1, 32'h1111_EEEE);
+      send_block(8'hC7, 4'd3, 1'b0, 32'h0000_FFFF);
+      send_block(8'hC7, 4'd3, 1'b0, 32'h0000_FFFF);
+      send_block(8'hC7, 4'd3, 1'b1, 32'h0000_FFFF);
 
       repeat (WRITE_LIMIT) @(negedge core_clk);
       if (expected_tags.size() != 0)

@@ -64,7 +64,7 @@ under known weaknesses.
 | throughput, round-robin workload | 1950 blocks per 1000 cycles | 2000 | bench `+test=workload` |
 | lanes per slice | 8 to 16 | 16 | bench |
 | ingress to egress latency | 20 cycles | 17 | bench `+test=latency` |
-| slice port to write-back of both halves | 8 cycles | 5 | `make wb-latency` |
+| slice port to write-back of both halves | 8 cycles | 5, with the rows as the bit map gives them | `make wb-latency` |
 | slice setup at SS, 5% OCV | 0 ps | +13.8 ps | slice sign-off, run 9 |
 | slice hold, every mode and corner | 0 ps | +2.9 ps at FF | slice sign-off, run 9 |
 | slice IR drop, VDD and VSS | 0.5% | 0.40% and 0.39% | slice sign-off, run 9 |
@@ -152,11 +152,12 @@ views are typical only and their power is the planned 3.0 and 1.0 mW.
   right half 1 only because the SRAM model returns the old word during a
   write. Traced over 160 runs of the slice testbench, the slice's ports were
   equal on every cycle with and without it, and no legal input sequence was
-  found that tells them apart, so no test catches it. A formal proof at the
-  slice's ports was not attempted, because it would need both banks' memories
-  inside the miter. With a macro that gives undefined or new data during a
-  write, this mutant would corrupt half 1 of every bank-0 block that adds to
-  an open slot. The slice testbench
+  found that tells them apart, so no test at the ports catches it. No formal
+  proof of that was attempted. `make wb-latency` reads each open slot's rows
+  back by the specification's row bit map and catches it (88 wrong elements
+  in its run, `runs/own-checks-faults.rst`). With a macro that gives
+  undefined or new data during a write, this mutant would corrupt half 1 of
+  every bank-0 block that adds to an open slot. The slice testbench
   (`tests/slice_tb.sv`), which drives the slice at its own ports as an eager
   spine, catches the lost-credit mutant that the top's bench cannot reach,
   since the spine waits for every initial credit.
