@@ -50,8 +50,10 @@ Nothing is listed in `signoff/pending`.
 Closed by commit `9f318ba`: slice utilization, 54.4% at placement against 54%,
 with the slice's clock window met at 51.9 ps (`runs/slice-09-outline.rst`).
 
-The test command (`bash .ci/run`) passed all 12 steps on commit `ecbb1a9`
-in a fresh clone with an empty HOME. On the same build, with the top's GDS
+The test command (`bash .ci/run`) passed all 12 steps on commit `e7ef6a4`
+in a fresh clone with an empty HOME, in about 15 minutes. Since `ecbb1a9`
+only the write-back test and its fault case have changed, and `make faults`
+caught 15 of 15 on the build of runs 9 and 11. On that build, with the top's GDS
 streamed again from the same routed database under `ecbb1a9`, `signoff run
 signoff/rde_top.toml` ended in SIGNOFF PASS with 30 checks, its record check
 among them, which found run 11's figures unchanged.
