@@ -280,6 +280,15 @@ are estimates, because those models have typical timing only.
      - 0
      - 3,644 (top), 2,600 (slice)
      - clean-02-make-signoff, top-10-early-leaves
+   * - top 12 trial: slew ECO on top run 11's routed database (not committed)
+     - ECO detailed route stopped (DRT-1231), both trials
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - stopped at 231 and at 296
+     - not reached
+     - top-12-eco-trial
 
 The main sign-off figures of each level are kept in ``signoff.csv``, which
 ``signoff run --record`` writes and the sign-off's record check compares.
