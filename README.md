@@ -141,10 +141,9 @@ views are typical only and their power is the planned 3.0 and 1.0 mW.
   scan-in gates, 9 ps over the flow's 280 ps. The slice's slew round, tried
   after the top's detailed routing on run 11's database, stopped in detailed
   routing both times on a flop's SE pin without an access point (DRT-1231),
-  after the router's first pass over the loaded top found 265 violations
-  in the smaller trial
-  where run 11 had left 0 (`runs/top-12-eco-trial.rst`). The cause was not
-  found, and the flow is unchanged.
+  after the router's first pass over the loaded top found 265 violations in
+  the smaller trial where run 11 had left 0 (`runs/top-12-eco-trial.rst`).
+  The cause was not found, and the flow is unchanged.
 - The spine's clock stage re-hangs registers that the tree builder put on far
   leaves, one BUFx8 each. This repairs a poor clustering after the fact.
 - The slice closes setup by 13.8 ps only after the ECO rounds swap near-critical
