@@ -60,19 +60,23 @@ Diagnosis
 ---------
 
 Both trials stopped on the same pin: the SE pin of an SDFHx1 flop in the
-job table at (167.508, 182.790) um, orientation MX. Whether either
-repair took the wires off its net was not checked. Trial B touched 40
-nets, yet the router's first
-pass ran over the whole die and found 265 violations, 152 of them M1
-spacing, where no signal routes. The same routed database has 0 violations
-at the end of top run 11's detailed routing. The router therefore sees
-the loaded routed top differently from the one it wrote, and its second
-and third passes rip up regions where it finds no access point for a pin
-that its own earlier run had connected. The slice's five ECO rounds run
-the same script and end with 0 violations. Why the top differs was not
-found: the likely candidates are the four slice abstracts and their pins,
-and the pin access that the router computes again with the routed wires
-in place. Neither was tested.
+job table at (167.508, 182.790) um, orientation MX. A third run read top
+run 11's routed database and ran the detailed router on it with nothing
+changed (same layers, ten threads). Its first pass found 230 violations
+(152 M1 and 78 M2 spacing), its second 230, and its third stopped with the
+same DRT-1231 on the same pin. The stop therefore comes from loading the
+routed top into the router again, not from the repair.
+
+Each of the 230 violations names a clock net or a clock cell among its
+sources: 638 nets of the top are clock nets, and the ones named are
+mostly those of the spine's delay chains (``clk_delay``), its edge and
+outlier buffers and the clock gates' outputs. The run that wrote the
+database ended its detailed routing with 0 violations, and the sign-off's
+DRC of run 11's GDS is clean. The slice's ECO rounds load their routed
+databases the same way and also start from 67 to 240 violations, but
+their later passes end at 0. Why the top's clock nets read as spacing
+violations once loaded, and why the router then finds no access point for
+that pin, was not found; the flow sets no non-default rule on any net.
 
 Decision
 --------

@@ -140,10 +140,12 @@ views are typical only and their power is the planned 3.0 and 1.0 mW.
   of run 11 is 0.2891 ns against 0.32 ns, on the six `scan_en` pins of the
   scan-in gates, 9 ps over the flow's 280 ps. The slice's slew round, tried
   after the top's detailed routing on run 11's database, stopped in detailed
-  routing both times on a flop's SE pin without an access point (DRT-1231),
-  after the router's first pass over the loaded top found 265 violations in
-  the smaller trial where run 11 had left 0 (`runs/top-12-eco-trial.rst`).
-  The cause was not found, and the flow is unchanged.
+  routing both times on a flop's SE pin without an access point (DRT-1231).
+  The router stops on the same pin when it is run on run 11's routed
+  database with nothing changed, after its first pass finds 230 spacing
+  violations, each on a clock net, where run 11 had left 0
+  (`runs/top-12-eco-trial.rst`). The cause was not found, and the flow is
+  unchanged.
 - The spine's clock stage re-hangs registers that the tree builder put on far
   leaves, one BUFx8 each. This repairs a poor clustering after the fact.
 - The slice closes setup by 13.8 ps only after the ECO rounds swap near-critical
