@@ -50,8 +50,9 @@ Nothing is listed in `signoff/pending`.
 Closed by commit `9f318ba`: slice utilization, 54.4% at placement against 54%,
 with the slice's clock window met at 51.9 ps (`runs/slice-09-outline.rst`).
 
-The test command (`bash .ci/run`) passed all 12 steps on commit `e7ef6a4`
-in a fresh clone with an empty HOME, in about 15 minutes. Since `ecbb1a9`
+The test command (`bash .ci/run`) passed all 12 steps on commit `087c823`
+in a fresh clone with an empty HOME, in about 10 minutes; after it only
+this README has changed. Since `ecbb1a9`
 only the write-back test and its fault case have changed, and `make faults`
 caught 15 of 15 on the build of runs 9 and 11. On that build, with the top's GDS
 streamed again from the same routed database under `ecbb1a9`, `signoff run
