@@ -83,7 +83,24 @@ $(eval $(call top_stage,cts,flow/top_cts.tcl,$(TOP_DIR)/place.odb,$(TOP_FLOW_SDC
 $(eval $(call top_stage,grt,flow/global_route.tcl,$(TOP_DIR)/cts.odb,$(TOP_FLOW_SDC) $(TOP_SDC) $(TOP_SLICE_VIEWS),HOLD_MARGIN=15))
 $(eval $(call top_stage,route,flow/detail_route.tcl,$(TOP_DIR)/grt.odb))
 
-$(eval $(call top_stage,final,flow/finish.tcl,$(TOP_DIR)/route.odb,$(TOP_FLOW_SDC) $(TOP_SDC) $(TOP_SLICE_VIEWS)))
+
+# SLEW ECO
+# Slew and capacitance repaired on the routed top against its own extraction,
+# at the flow SDC's limits (flow/top_eco_slew.tcl). The detailed router stops on
+# a reloaded routed top (top run 12), so every net is routed again along its
+# global route once anything has changed.
+$(TOP_DIR)/eco_slew_spef.inputs: $(TOP_DIR)/route.odb FORCE
+	$(call stamp,$(TOP_DIR)/route.odb flow/extract.tcl flow/open.tcl,$(TOP_STAMP))
+
+$(TOP_DIR)/eco_slew_in.spef: $(TOP_DIR)/eco_slew_spef.inputs
+	@mkdir -p $(TOP_DIR)/logs
+	$(TOP_ENV) IN=$(TOP_DIR)/route.odb OUT=$@ $(OPENROAD) flow/extract.tcl > $(TOP_DIR)/logs/eco_slew_spef.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/eco_slew_spef.log; exit 1; }
+
+$(TOP_DIR)/eco_slew.inputs: $(TOP_DIR)/eco_slew_in.spef
+$(eval $(call top_stage,eco_slew,flow/top_eco_slew.tcl,$(TOP_DIR)/route.odb,$(TOP_DIR)/eco_slew_in.spef $(TOP_FLOW_SDC) $(TOP_SDC) $(TOP_SLICE_VIEWS),SPEF=$(TOP_DIR)/eco_slew_in.spef SLEW_MARGIN=0))
+
+$(eval $(call top_stage,final,flow/finish.tcl,$(TOP_DIR)/eco_slew.odb,$(TOP_FLOW_SDC) $(TOP_SDC) $(TOP_SLICE_VIEWS)))
 
 $(TOP_FINAL_NETLIST): $(TOP_FINAL_ODB)
 

@@ -289,6 +289,15 @@ are estimates, because those models have typical timing only.
      - stopped at 231 and at 296
      - not reached
      - top-12-eco-trial
+   * - top 13: slew ECO stage on top run 11's routed database, every net routed again
+     - ECO, final, GDS, views, sign-off (pass), flat timing (pass), own checks
+     - 0.0 (sign-off; +17.2 at flops), +13.8 (flat, in slice 0)
+     - 0
+     - +6.5 (sign-off), +3.7 (flat)
+     - 0
+     - 0
+     - 3,644
+     - top-13-eco
 
 The main sign-off figures of each level are kept in ``signoff.csv``, which
 ``signoff run --record`` writes and the sign-off's record check compares.

@@ -87,3 +87,7 @@ static in function mode and within the sign-off's 0.32 ns (31 ps to
 spare). A repair of the top would go in before detailed routing, in the
 global-route stage, which reroutes the whole top and so needs a new flat
 timing of the spine's clock window (2.0 ps to spare at SS in run 11).
+
+Top run 13 adds an ECO stage to the top's flow that clears every net's
+wires and routes them all again after the repair, which routed clean
+(``runs/top-13-eco.rst``).

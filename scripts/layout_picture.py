@@ -1,3 +1,8 @@
+# Writes a PNG picture of a GDS's routing layers with KLayout, for the run
+# records. The top's picture (runs/rde_top.png) is made by:
+#   GDS=build/rde_top/final.gds LYP=$FLOW_HOME/platforms/asap7/KLayout/asap7.lyp \
+#   SHOW="20/0 30/0 40/0 50/0 60/0 70/0" WIDTH=1600 PNG=runs/rde_top.png \
+#   $PYTHON_EXE scripts/layout_picture.py
 import os
 import klayout.lay as lay
 
