@@ -20,23 +20,34 @@ design review (`doc/design_review.rst`). Runs and their records are in
 
 ## Status
 
-**Both levels end in SIGNOFF PASS, and every own check passes, on a clean
-rebuild of commit `a76b19f`.** A fresh clone with an empty build folder
-built both levels from RTL to GDS and views: the slice and the top's
-placement under commit `71bac31`, whose flow for those stages is the same,
-and the rest under `a76b19f` by `make signoff SIGNOFF_JOBS=8` (slice run 9,
-byte for byte the databases of the earlier incremental build, and top run
-11). On that build, `signoff run signoff/rde_slice.toml
---record` ends in SIGNOFF PASS with 28 checks and `signoff run
-signoff/rde_top.toml --record` in SIGNOFF PASS with 29 checks (verdict lines
-in `runs/signoff-rde_slice.txt` and `runs/signoff-rde_top.txt`, records
-`runs/slice-09-outline.rst`, `runs/top-10-early-leaves.rst` and
-`runs/clean-02-make-signoff.rst`). Flat timing over both levels passes setup,
+**Both levels end in SIGNOFF PASS, and every own check passes, on the
+build of commit `4612045`.** The slice is run 9 of a clean rebuild of
+commit `a76b19f`: a fresh clone with an empty build folder built both levels
+from RTL to GDS and views, the slice and the top's placement under commit
+`71bac31`, whose flow for those stages is the same, and the rest under
+`a76b19f` by `make signoff SIGNOFF_JOBS=8` (slice run 9 came out byte for
+byte the databases of the earlier incremental build;
+`runs/clean-02-make-signoff.rst`). The top is run 13: run 11's routed
+database from that clean rebuild, through the top's slew ECO stage that
+commit `4612045` adds, then fill, GDS and views (`runs/top-13-eco.rst`).
+`signoff run signoff/rde_slice.toml --record` ends in SIGNOFF PASS with 28
+checks and `signoff run signoff/rde_top.toml --record` in SIGNOFF PASS with
+29, and the top's run again without `--record` with 30, its record check
+among them (verdict lines in `runs/signoff-rde_slice.txt` and
+`runs/signoff-rde_top.txt`). Flat timing over both levels passes setup,
 hold, insertion, skew and the plan's three clock windows at SS and FF. The
 RTL is frozen at commit `4a68b73` (`runs/rtl-freeze.rst`). The slice outline
 was changed after the freeze to meet the plan's 54% utilization, with no RTL
 change. The slice is 139.266 by 98.850 um (13,766 um2) and the top 321.604
 by 208.866 um (67,172 um2).
+
+Closed by commit `4612045`: the top's ECO stage. The top's flow had none, and
+the slice's slew round, tried on the routed top, stopped in the detailed
+router (run 12). The top's stage repairs slew and capacitance against its
+own extraction and the flow's 280 ps, and then routes every net again along
+its global route: in run 13 it put 3 buffers on the `scan_en` net of the
+scan-in gates (289.1 ps before) and routed clean in 17 minutes. The worst
+data slew at sign-off fell from 0.2891 to 0.2753 ns.
 
 Closed by commit `a76b19f`: the spine's registers inside the slices'
 combined clock window. Top run 10 put one leaf of the spine's register tree
@@ -51,13 +62,10 @@ Closed by commit `9f318ba`: slice utilization, 54.4% at placement against 54%,
 with the slice's clock window met at 51.9 ps (`runs/slice-09-outline.rst`).
 
 The test command (`bash .ci/run`) passed all 12 steps on commit `087c823`
-in a fresh clone with an empty HOME, in about 10 minutes; after it only
-this README has changed. Since `ecbb1a9`
-only the write-back test and its fault case have changed, and `make faults`
-caught 15 of 15 on the build of runs 9 and 11. On that build, with the top's GDS
-streamed again from the same routed database under `ecbb1a9`, `signoff run
-signoff/rde_top.toml` ended in SIGNOFF PASS with 30 checks, its record check
-among them, which found run 11's figures unchanged.
+in a fresh clone with an empty HOME, in about 10 minutes; since then the
+top's flow after detailed routing, the run records and this README have
+changed, and the test command does not reach the top's routing. `make
+faults` caught 15 of 15 on the build of slice run 9 and top run 13.
 
 Open: nothing against a target. The margins that are thinnest are listed
 under known weaknesses.
@@ -74,19 +82,19 @@ under known weaknesses.
 | slice clock window, all sinks | 60 ps | 51.9 ps (SRAMs 216 to 233 ps, flops 231 to 268 ps from the slice's clock pin, SS) | `make slice-window`, run 9 |
 | slice utilization at placement | 54% | 54.4% | `make check-floorplan`, run 9 |
 | slice region density at placement | 70% | channels 49.6 to 50.1%, control band 59.2%, east column 55.9% | `make check-floorplan`, run 9 |
-| top setup at SS and hold, every mode and corner | 0 ps | 0.0 ps (lock-up latches that borrow), +18.3 ps at flops, and +7.3 ps hold | top sign-off, run 11 |
-| top clock-pin slew at TT | 60 ps | passes | top sign-off, run 11 |
-| top data slew, every corner | 0.32 ns | 0.2891 ns at SS | top sign-off, run 11 |
-| top IR drop, VDD and VSS | 2.0% | 1.50% and 1.80% | top sign-off, run 11 |
-| top DRC, LVS, equivalence, gate-level simulation | clean | clean | top sign-off, run 11 |
-| insertion, port to any sink, flat | 595 ps | 463.8 ps at SS, 287.4 ps at FF | `make flat-timing`, top run 11 |
-| skew, flat | 100 ps | 56.0 ps at SS, 32.0 ps at FF | `make flat-timing`, top run 11 |
-| each slice's window, flat | 60 ps | 51.9 ps at SS, 30.4 ps at FF | `make flat-timing`, top run 11 |
-| slices' windows aligned, flat | 10 ps | 4.1 ps at SS, 1.6 ps at FF | `make flat-timing`, top run 11 |
-| spine inside the slices' window, flat | inside | inside at both corners, 2.0 ps to spare at SS (late side) and 4.5 ps at FF (early side) | `make flat-timing`, top run 11 |
-| hold buffers | 10% of cell area | slice 4.5%, top 4.9% | `make hold-share`, top run 11 |
-| SLVT cells | 32% | slice 12.7%, top 14.5% | `make vt-share`, top run 11 |
-| idle standard-cell power | 15% of full load | 5.56% (3.61 of 64.9 mW) | `make idle-power`, top run 11 |
+| top setup at SS and hold, every mode and corner | 0 ps | 0.0 ps (lock-up latches that borrow), +17.2 ps at flops, and +6.5 ps hold | top sign-off, run 13 |
+| top clock-pin slew at TT | 60 ps | 28.9 ps | top sign-off, run 13 |
+| top data slew, every corner | 0.32 ns | 0.2753 ns at SS | top sign-off, run 13 |
+| top IR drop, VDD and VSS | 2.0% | 1.50% and 1.80% | top sign-off, run 13 |
+| top DRC, LVS, equivalence, gate-level simulation | clean | clean | top sign-off, run 13 |
+| insertion, port to any sink, flat | 595 ps | 463.7 ps at SS, 287.3 ps at FF | `make flat-timing`, top run 13 |
+| skew, flat | 100 ps | 55.4 ps at SS, 31.5 ps at FF | `make flat-timing`, top run 13 |
+| each slice's window, flat | 60 ps | 51.9 ps at SS, 30.4 ps at FF | `make flat-timing`, top run 13 |
+| slices' windows aligned, flat | 10 ps | 3.4 ps at SS, 1.1 ps at FF | `make flat-timing`, top run 13 |
+| spine inside the slices' window, flat | inside | inside at both corners, 2.6 ps to spare at SS (late side) and 4.6 ps at FF (early side) | `make flat-timing`, top run 13 |
+| hold buffers | 10% of cell area | slice 4.5%, top 4.9% | `make hold-share`, top run 13 |
+| SLVT cells | 32% | slice 12.7%, top 14.5% | `make vt-share`, top run 13 |
+| idle standard-cell power | 15% of full load | 5.56% (3.61 of 64.9 mW) | `make idle-power`, top run 13 |
 | gated clocks in the idle test's quiet window (RTL) | none running | 0 edges on all 7 gated clocks in 2,000 cycles | `make gating` |
 | scan shift through every chain, flat routed netlists | all chains | 8 of 8 at each level | `make scan-shift` |
 | no unknown control output after reset (Icarus, four-state) | none | none | `make reset4` |
@@ -96,10 +104,13 @@ The placed slice's density and congestion maps of run 9 are
 0 global-route overflow, 84 of 1,040 density bins over 70%), and each own
 check has been seen to fail on a broken input (`runs/own-checks-faults.rst`).
 
-All layout figures and own checks come from slice run 9 and top run 11 of
-the clean rebuild of commit `a76b19f` (`runs/clean-02-make-signoff.rst`).
-`make reset4`, `make wb-latency` and `make gating` were run on its RTL and
-synthesized netlists, and the bench figures come from the same commit.
+All layout figures and own checks come from slice run 9 of the clean
+rebuild of commit `a76b19f` (`runs/clean-02-make-signoff.rst`) and top run
+13 under commit `4612045` (`runs/top-13-eco.rst`). Every own check was run
+again on that build under `4612045`: `make reset4`, `make wb-latency` and
+`make gating` on its RTL and synthesized netlists (unchanged since
+`a76b19f`), and the rest on the final netlists and databases. The bench
+figures come from the sign-off runs of the same build.
 Figures that rest on the SRAM models are estimates, because their timing
 views are typical only and their power is the planned 3.0 and 1.0 mW.
 
@@ -109,10 +120,10 @@ views are typical only and their power is the planned 3.0 and 1.0 mW.
   in the scan chains, which borrow up to 121 ps at SS in function mode, where
   the slices' `scan_out` arcs reach them after the latch opens. Their outputs
   feed only scan inputs, which `scan_en` = 0 shuts in function. The worst
-  flop endpoint has +18.3 ps (`u_egress.egr_data[113]` from `egr_ready`, in
+  flop endpoint has +17.2 ps (`u_egress.egr_data[113]` from `egr_ready`, in
   the sign-off's own slack list), and flat timing reads +13.8 ps at SS inside
-  slice 0. The spine fits the slices' clock window with 2.0 ps to spare at SS and
-  4.5 ps at FF. The clean rebuild repeated the slice byte for byte and the
+  slice 0. The spine fits the slices' clock window with 2.6 ps to spare at SS and
+  4.6 ps at FF. The clean rebuild repeated the slice byte for byte and the
   top through placement. The tree builder was not repeatable at ten threads
   (three runs of the top's clock stage from one placed database gave 25,821,
   25,822 and 25,824 cells) and runs on one thread (`runs/top-07-cts-one-thread.rst`).
@@ -134,19 +145,15 @@ views are typical only and their power is the planned 3.0 and 1.0 mW.
   limit (one net in run 9). The ECO rounds let the global router end with
   overflow and stop on any violation that the detailed router leaves, since
   on a routed slice the global router sees only the nets it routes again.
-- The top has no ECO stage, and a net that routing pushes over a limit is
-  caught only at sign-off. The top's flow caps data nets at 32 loads and
-  repairs slew against 280 ps, since a 105-load net of run 6 routed to
-  0.363 ns where the placement estimate read 0.156 ns; the worst routed slew
-  of run 11 is 0.2891 ns against 0.32 ns, on the six `scan_en` pins of the
-  scan-in gates, 9 ps over the flow's 280 ps. The slice's slew round, tried
-  after the top's detailed routing on run 11's database, stopped in detailed
-  routing both times on a flop's SE pin without an access point (DRT-1231).
-  The router stops on the same pin when it is run on run 11's routed
-  database with nothing changed, after its first pass finds 230 spacing
-  violations, each on a clock net, where run 11 had left 0
-  (`runs/top-12-eco-trial.rst`). The cause was not found, and the flow is
-  unchanged.
+- The top's ECO stage repairs slew and capacitance only, not setup or hold.
+  Once it has changed anything it routes every net of the top again, which
+  takes as long as the first detailed routing (17 minutes in run 13), because
+  the detailed router, run on the reloaded routed top, first reads 230
+  spacing violations on clock nets that the writing run had left at 0 and
+  then stops on a pin without an access point (DRT-1231,
+  `runs/top-12-eco-trial.rst`). The cause of those violations was not found.
+  Routing every net again moved the groups' earliest and latest flat clock
+  arrivals by up to 1.4 ps in run 13, and can move them in any later run.
 - The spine's clock stage re-hangs registers that the tree builder put on far
   leaves, one BUFx8 each. This repairs a poor clustering after the fact.
 - The slice closes setup by 13.8 ps only after the ECO rounds swap near-critical
