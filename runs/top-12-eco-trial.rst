@@ -76,7 +76,13 @@ DRC of run 11's GDS is clean. The slice's ECO rounds load their routed
 databases the same way and also start from 67 to 240 violations, but
 their later passes end at 0. Why the top's clock nets read as spacing
 violations once loaded, and why the router then finds no access point for
-that pin, was not found; the flow sets no non-default rule on any net.
+that pin, was not found. The flow sets no non-default rule itself, but the
+tree builder gave 72 of the top's clock nets its own double-spacing rules
+(``CTS_NDR_0`` to ``CTS_NDR_8``): the nets of the spine's two taps and the four
+edge taps, the three spine clock gates' outputs, 11 of the trees' nets
+below them and 52 nets named ``netN``, as a later reading of the routed
+top found. Whether the router reads those rules
+differently on a reloaded database was not tested.
 
 Decision
 --------

@@ -151,7 +151,9 @@ views are typical only and their power is the planned 3.0 and 1.0 mW.
   the detailed router, run on the reloaded routed top, first reads 230
   spacing violations on clock nets that the writing run had left at 0 and
   then stops on a pin without an access point (DRT-1231,
-  `runs/top-12-eco-trial.rst`). The cause of those violations was not found.
+  `runs/top-12-eco-trial.rst`). The cause of those violations was not found;
+  72 of the top's clock nets carry the tree builder's double-spacing rules,
+  a lead that was not followed.
   Routing every net again moved the groups' earliest and latest flat clock
   arrivals by up to 1.4 ps in run 13, and can move them in any later run.
 - The spine's clock stage re-hangs registers that the tree builder put on far
