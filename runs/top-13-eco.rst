@@ -37,6 +37,9 @@ buffers by 1.1 um in all; no other cell moved. The detailed router's
 passes read 8,932, 1,557, 1,273 and then 53, 16, 6 and 3 violations and
 ended at 0 after 17 minutes on ten threads (run 11's first detailed routing
 took 19 minutes). Total wire length is 180,971 um against run 11's 180,909.
+The stage was run a second time on the same routed database and
+extraction, on ten threads into a folder of its own, and wrote a database
+byte for byte the same as the first.
 
 Figures, run 11 against run 13
 ------------------------------

@@ -61,11 +61,10 @@ Nothing is listed in `signoff/pending`.
 Closed by commit `9f318ba`: slice utilization, 54.4% at placement against 54%,
 with the slice's clock window met at 51.9 ps (`runs/slice-09-outline.rst`).
 
-The test command (`bash .ci/run`) passed all 12 steps on commit `087c823`
-in a fresh clone with an empty HOME, in about 10 minutes; since then the
-top's flow after detailed routing, the run records and this README have
-changed, and the test command does not reach the top's routing. `make
-faults` caught 15 of 15 on the build of slice run 9 and top run 13.
+The test command (`bash .ci/run`) passed all 12 steps on commit `a96dab2`
+in a fresh clone with an empty HOME, in about 16 minutes beside another
+run. `make faults` caught 15 of 15 on the build of slice run 9 and top
+run 13.
 
 Open: nothing against a target. The margins that are thinnest are listed
 under known weaknesses.
