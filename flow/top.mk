@@ -86,9 +86,10 @@ $(eval $(call top_stage,route,flow/detail_route.tcl,$(TOP_DIR)/grt.odb))
 
 # SLEW ECO
 # Slew and capacitance repaired on the routed top against its own extraction,
-# at the flow SDC's limits (flow/top_eco_slew.tcl). The detailed router stops on
-# a reloaded routed top (top run 12), so every net is routed again along its
-# global route once anything has changed.
+# at the flow SDC's limits (flow/top_eco_slew.tcl). Only the touched nets are
+# routed again, with the tree builder's non-default rules cleared, since the
+# detailed router stops on a reloaded routed top that keeps them (top runs 12
+# and 14).
 $(TOP_DIR)/eco_slew_spef.inputs: $(TOP_DIR)/route.odb FORCE
 	$(call stamp,$(TOP_DIR)/route.odb flow/extract.tcl flow/open.tcl,$(TOP_STAMP))
 

@@ -47,35 +47,51 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-set changed 0
+# Every net on a new, resized or moved cell loses its wires and is routed
+# again, the nets it left included.
+set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
-    incr changed
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
+  if {[dict exists $before $name]} {
+    foreach {pin net_name} [lindex [dict get $before $name] 2] {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched $net_name $net
+      }
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    dict set touched [$net getName] $net
   }
 }
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "top_eco_slew: [dict size $touched] nets routed again"
 global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $::report_dir/eco_slew.congestion.rpt
-puts "top_eco_slew: $changed cells new, resized, moved or reconnected"
 
 # ROUTE
-# Loaded again into the detailed router, run 11's routed top read 230
-# spacing violations on clock nets that its own run had left at 0, and the
-# router then stopped on a pin without an access point (DRT-1231) on a net
-# that no repair had touched (top run 12). Once anything has changed, every
-# signal and clock net therefore loses its wires and is routed again along
-# its global route, as in the first detailed routing.
-if {$changed} {
+# The tree builder's double-spacing rules on 72 clock nets made the detailed
+# router read 230 spacing violations on the reloaded routed top and then
+# stop (DRT-1231, top run 12); with the rules cleared it reads none (top run
+# 14). The clock nets keep their wires, and sign-off holds them to the LEF's
+# spacing, not to those rules.
+if {[dict size $touched]} {
   set cleared 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
       incr cleared
     }
   }
-  puts "top_eco_slew: $cleared nets routed again"
+  puts "top_eco_slew: non-default rules cleared on $cleared nets"
   set top_layer $::env(TOP_ROUTING_LAYER)
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
   set drc_report $::report_dir/eco_slew.drc.rpt

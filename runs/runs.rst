@@ -298,6 +298,15 @@ are estimates, because those models have typical timing only.
      - 0
      - 3,644
      - top-13-eco
+   * - top 14: the ECO stage clears the tree builder's rules and routes only the touched nets
+     - ECO, final, GDS, views, sign-off (pass), flat timing (pass), own checks
+     - 0.0 (sign-off; +18.8 at flops), +13.8 (flat, in slice 0)
+     - 0
+     - +7.3 (sign-off), +3.7 (flat)
+     - 0
+     - 0
+     - 3,644
+     - top-14-eco-ndr
 
 The main sign-off figures of each level are kept in ``signoff.csv``, which
 ``signoff run --record`` writes and the sign-off's record check compares.

@@ -96,4 +96,6 @@ timing of the spine's clock window (2.0 ps to spare at SS in run 11).
 
 Top run 13 adds an ECO stage to the top's flow that clears every net's
 wires and routes them all again after the repair, which routed clean
-(``runs/top-13-eco.rst``).
+(``runs/top-13-eco.rst``). In top run 14 the same reload with those 72
+nets' rules cleared read 0 violations, and the stage now routes only the
+touched nets (``runs/top-14-eco-ndr.rst``).

@@ -125,3 +125,7 @@ Decision
 The stage stays in the top's flow. The reroute of every net costs as much
 as the first detailed routing; the cause of the reload violations is still
 not known, so the stage does not route over reloaded wires.
+
+Top run 14 found the cause of the reload violations, the tree builder's
+non-default rules on 72 clock nets, and the stage now clears them and
+routes only the touched nets (``runs/top-14-eco-ndr.rst``).
