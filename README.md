@@ -21,15 +21,15 @@ design review (`doc/design_review.rst`). Runs and their records are in
 ## Status
 
 **Both levels end in SIGNOFF PASS, and every own check passes, on the
-build of commit `4612045`.** The slice is run 9 of a clean rebuild of
+build of commit `feb154b`.** The slice is run 9 of a clean rebuild of
 commit `a76b19f`: a fresh clone with an empty build folder built both levels
 from RTL to GDS and views, the slice and the top's placement under commit
 `71bac31`, whose flow for those stages is the same, and the rest under
 `a76b19f` by `make signoff SIGNOFF_JOBS=8` (slice run 9 came out byte for
 byte the databases of the earlier incremental build;
-`runs/clean-02-make-signoff.rst`). The top is run 13: run 11's routed
-database from that clean rebuild, through the top's slew ECO stage that
-commit `4612045` adds, then fill, GDS and views (`runs/top-13-eco.rst`).
+`runs/clean-02-make-signoff.rst`). The top is run 14: run 11's routed
+database from that clean rebuild, through the top's slew ECO stage as
+commit `feb154b` has it, then fill, GDS and views (`runs/top-14-eco-ndr.rst`).
 `signoff run signoff/rde_slice.toml --record` ends in SIGNOFF PASS with 28
 checks and `signoff run signoff/rde_top.toml --record` in SIGNOFF PASS with
 29, and the top's run again without `--record` with 30, its record check
@@ -41,13 +41,18 @@ was changed after the freeze to meet the plan's 54% utilization, with no RTL
 change. The slice is 139.266 by 98.850 um (13,766 um2) and the top 321.604
 by 208.866 um (67,172 um2).
 
-Closed by commit `4612045`: the top's ECO stage. The top's flow had none, and
-the slice's slew round, tried on the routed top, stopped in the detailed
-router (run 12). The top's stage repairs slew and capacitance against its
-own extraction and the flow's 280 ps, and then routes every net again along
-its global route: in run 13 it put 3 buffers on the `scan_en` net of the
-scan-in gates (289.1 ps before) and routed clean in 17 minutes. The worst
-data slew at sign-off fell from 0.2891 to 0.2753 ns.
+Closed by commits `4612045` and `feb154b`: the top's ECO stage. The top's
+flow had none, and the slice's slew round, tried on the routed top, stopped
+in the detailed router (run 12). The top's stage repairs slew and
+capacitance against its own extraction and the flow's 280 ps. In run 13 it
+routed every net again, which took 17 minutes and moved the clock arrivals
+by up to 1.4 ps. The router's stop came from the tree builder's
+double-spacing rules on 72 clock nets: with them cleared, the reloaded top
+reads no violation. The stage now clears them and routes only the nets it
+touched. In run 14 it put 3 buffers on the `scan_en` net of the scan-in
+gates (289.1 ps before) and routed 40 nets clean in 4 minutes, leaving the
+clock's wires as run 11 routed them. The worst data slew at sign-off fell
+from 0.2891 to 0.2758 ns.
 
 Closed by commit `a76b19f`: the spine's registers inside the slices'
 combined clock window. Top run 10 put one leaf of the spine's register tree
@@ -63,8 +68,9 @@ with the slice's clock window met at 51.9 ps (`runs/slice-09-outline.rst`).
 
 The test command (`bash .ci/run`) passed all 12 steps on commit `a96dab2`
 in a fresh clone with an empty HOME, in about 16 minutes beside another
-run. `make faults` caught 15 of 15 on the build of slice run 9 and top
-run 13.
+run; since then only the top's ECO stage, which the test command does not
+reach, the run records and this README have changed. `make faults` caught
+15 of 15 on the build of slice run 9 and top run 14.
 
 Open: nothing against a target. The margins that are thinnest are listed
 under known weaknesses.
@@ -81,19 +87,19 @@ under known weaknesses.
 | slice clock window, all sinks | 60 ps | 51.9 ps (SRAMs 216 to 233 ps, flops 231 to 268 ps from the slice's clock pin, SS) | `make slice-window`, run 9 |
 | slice utilization at placement | 54% | 54.4% | `make check-floorplan`, run 9 |
 | slice region density at placement | 70% | channels 49.6 to 50.1%, control band 59.2%, east column 55.9% | `make check-floorplan`, run 9 |
-| top setup at SS and hold, every mode and corner | 0 ps | 0.0 ps (lock-up latches that borrow), +17.2 ps at flops, and +6.5 ps hold | top sign-off, run 13 |
-| top clock-pin slew at TT | 60 ps | 28.9 ps | top sign-off, run 13 |
-| top data slew, every corner | 0.32 ns | 0.2753 ns at SS | top sign-off, run 13 |
-| top IR drop, VDD and VSS | 2.0% | 1.50% and 1.80% | top sign-off, run 13 |
-| top DRC, LVS, equivalence, gate-level simulation | clean | clean | top sign-off, run 13 |
-| insertion, port to any sink, flat | 595 ps | 463.7 ps at SS, 287.3 ps at FF | `make flat-timing`, top run 13 |
-| skew, flat | 100 ps | 55.4 ps at SS, 31.5 ps at FF | `make flat-timing`, top run 13 |
-| each slice's window, flat | 60 ps | 51.9 ps at SS, 30.4 ps at FF | `make flat-timing`, top run 13 |
-| slices' windows aligned, flat | 10 ps | 3.4 ps at SS, 1.1 ps at FF | `make flat-timing`, top run 13 |
-| spine inside the slices' window, flat | inside | inside at both corners, 2.6 ps to spare at SS (late side) and 4.6 ps at FF (early side) | `make flat-timing`, top run 13 |
-| hold buffers | 10% of cell area | slice 4.5%, top 4.9% | `make hold-share`, top run 13 |
-| SLVT cells | 32% | slice 12.7%, top 14.5% | `make vt-share`, top run 13 |
-| idle standard-cell power | 15% of full load | 5.56% (3.61 of 64.9 mW) | `make idle-power`, top run 13 |
+| top setup at SS and hold, every mode and corner | 0 ps | 0.0 ps (lock-up latches that borrow), +18.8 ps at flops, and +7.3 ps hold | top sign-off, run 14 |
+| top clock-pin slew at TT | 60 ps | 28.9 ps | top sign-off, run 14 |
+| top data slew, every corner | 0.32 ns | 0.2758 ns at SS | top sign-off, run 14 |
+| top IR drop, VDD and VSS | 2.0% | 1.50% and 1.80% | top sign-off, run 14 |
+| top DRC, LVS, equivalence, gate-level simulation | clean | clean | top sign-off, run 14 |
+| insertion, port to any sink, flat | 595 ps | 463.8 ps at SS, 287.4 ps at FF | `make flat-timing`, top run 14 |
+| skew, flat | 100 ps | 56.0 ps at SS, 32.0 ps at FF | `make flat-timing`, top run 14 |
+| each slice's window, flat | 60 ps | 51.9 ps at SS, 30.4 ps at FF | `make flat-timing`, top run 14 |
+| slices' windows aligned, flat | 10 ps | 4.1 ps at SS, 1.6 ps at FF | `make flat-timing`, top run 14 |
+| spine inside the slices' window, flat | inside | inside at both corners, 1.9 ps to spare at SS (late side) and 4.5 ps at FF (early side) | `make flat-timing`, top run 14 |
+| hold buffers | 10% of cell area | slice 4.5%, top 4.9% | `make hold-share`, top run 14 |
+| SLVT cells | 32% | slice 12.7%, top 14.5% | `make vt-share`, top run 14 |
+| idle standard-cell power | 15% of full load | 5.56% (3.61 of 64.9 mW) | `make idle-power`, top run 14 |
 | gated clocks in the idle test's quiet window (RTL) | none running | 0 edges on all 7 gated clocks in 2,000 cycles | `make gating` |
 | scan shift through every chain, flat routed netlists | all chains | 8 of 8 at each level | `make scan-shift` |
 | no unknown control output after reset (Icarus, four-state) | none | none | `make reset4` |
@@ -105,8 +111,8 @@ check has been seen to fail on a broken input (`runs/own-checks-faults.rst`).
 
 All layout figures and own checks come from slice run 9 of the clean
 rebuild of commit `a76b19f` (`runs/clean-02-make-signoff.rst`) and top run
-13 under commit `4612045` (`runs/top-13-eco.rst`). Every own check was run
-again on that build under `4612045`: `make reset4`, `make wb-latency` and
+14 under commit `feb154b` (`runs/top-14-eco-ndr.rst`). Every own check was run
+again on that build under `feb154b`: `make reset4`, `make wb-latency` and
 `make gating` on its RTL and synthesized netlists (unchanged since
 `a76b19f`), and the rest on the final netlists and databases. The bench
 figures come from the sign-off runs of the same build.
@@ -119,10 +125,10 @@ views are typical only and their power is the planned 3.0 and 1.0 mW.
   in the scan chains, which borrow up to 121 ps at SS in function mode, where
   the slices' `scan_out` arcs reach them after the latch opens. Their outputs
   feed only scan inputs, which `scan_en` = 0 shuts in function. The worst
-  flop endpoint has +17.2 ps (`u_egress.egr_data[113]` from `egr_ready`, in
+  flop endpoint has +18.8 ps (`u_egress.egr_data[113]` from `egr_ready`, in
   the sign-off's own slack list), and flat timing reads +13.8 ps at SS inside
-  slice 0. The spine fits the slices' clock window with 2.6 ps to spare at SS and
-  4.6 ps at FF. The clean rebuild repeated the slice byte for byte and the
+  slice 0. The spine fits the slices' clock window with 1.9 ps to spare at SS and
+  4.5 ps at FF. The clean rebuild repeated the slice byte for byte and the
   top through placement. The tree builder was not repeatable at ten threads
   (three runs of the top's clock stage from one placed database gave 25,821,
   25,822 and 25,824 cells) and runs on one thread (`runs/top-07-cts-one-thread.rst`).
@@ -145,16 +151,13 @@ views are typical only and their power is the planned 3.0 and 1.0 mW.
   overflow and stop on any violation that the detailed router leaves, since
   on a routed slice the global router sees only the nets it routes again.
 - The top's ECO stage repairs slew and capacitance only, not setup or hold.
-  Once it has changed anything it routes every net of the top again, which
-  takes as long as the first detailed routing (17 minutes in run 13), because
-  the detailed router, run on the reloaded routed top, first reads 230
-  spacing violations on clock nets that the writing run had left at 0 and
-  then stops on a pin without an access point (DRT-1231,
-  `runs/top-12-eco-trial.rst`). The cause of those violations was not found;
-  72 of the top's clock nets carry the tree builder's double-spacing rules,
-  a lead that was not followed.
-  Routing every net again moved the groups' earliest and latest flat clock
-  arrivals by up to 1.4 ps in run 13, and can move them in any later run.
+  It clears the tree builder's double-spacing rules on 72 clock nets before
+  it routes, since with them the detailed router reads 230 spacing
+  violations on a reloaded routed top and then stops (DRT-1231,
+  `runs/top-12-eco-trial.rst`, `runs/top-14-eco-ndr.rst`). Those nets keep
+  the wires that the main flow routed under the rules, and sign-off holds
+  them to the LEF's spacing only. Why the routing run itself left no
+  violations under the same rules was not looked into.
 - The spine's clock stage re-hangs registers that the tree builder put on far
   leaves, one BUFx8 each. This repairs a poor clustering after the fact.
 - The slice closes setup by 13.8 ps only after the ECO rounds swap near-critical
