@@ -66,10 +66,9 @@ Nothing is listed in `signoff/pending`.
 Closed by commit `9f318ba`: slice utilization, 54.4% at placement against 54%,
 with the slice's clock window met at 51.9 ps (`runs/slice-09-outline.rst`).
 
-The test command (`bash .ci/run`) passed all 12 steps on commit `a96dab2`
-in a fresh clone with an empty HOME, in about 16 minutes beside another
-run; since then only the top's ECO stage, which the test command does not
-reach, the run records and this README have changed. `make faults` caught
+The test command (`bash .ci/run`) passed all 12 steps on commit `8bfe862`
+in a fresh clone with an empty HOME, in about 13 minutes; after it only this
+README has changed. `make faults` caught
 15 of 15 on the build of slice run 9 and top run 14.
 
 Open: nothing against a target. The margins that are thinnest are listed
@@ -129,7 +128,9 @@ views are typical only and their power is the planned 3.0 and 1.0 mW.
   the sign-off's own slack list), and flat timing reads +13.8 ps at SS inside
   slice 0. The spine fits the slices' clock window with 1.9 ps to spare at SS and
   4.5 ps at FF. The clean rebuild repeated the slice byte for byte and the
-  top through placement. The tree builder was not repeatable at ten threads
+  top through placement. Top run 14 adds only the ECO stage and what follows
+  it to that rebuild's routed top, and two runs of the stage wrote the same
+  database; no whole clean rebuild has been run under `feb154b`. The tree builder was not repeatable at ten threads
   (three runs of the top's clock stage from one placed database gave 25,821,
   25,822 and 25,824 cells) and runs on one thread (`runs/top-07-cts-one-thread.rst`).
   A change anywhere ahead of the top's clock stage can move the spine's
