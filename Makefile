@@ -13,7 +13,10 @@ all: slice $(if $(wildcard flow/top.mk),top)
 HANDOFF := $(BUILD)/handoff
 TOP_VIEWS := $(TOP_DIR)/views
 
-$(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_FINAL_ODB) $(TOP_SDC) flow/slice_views.tcl $(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF)
+$(TOP_DIR)/views.inputs: $(TOP_FINAL_ODB) $(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF) FORCE
+	$(call stamp,$(TOP_FINAL_ODB) $(TOP_SDC) flow/slice_views.tcl $(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF),$(TOP_STAMP) $(LIBS_TYPICAL))
+
+$(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_DIR)/views.inputs
 	@mkdir -p $(TOP_VIEWS) $(TOP_DIR)/logs
 	DESIGN=$(TOP) FLOW_DIR=flow REPORT_DIR=$(TOP_DIR)/reports SDC=$(TOP_SDC) CORNER=$* \
 	  LIBS_SLOW="$(LIBS_SLOW) $(SLICE_LIB_SS)" LIBS_TYPICAL="$(LIBS_TYPICAL) $(SLICE_LIB_TT)" \
