@@ -66,7 +66,7 @@ Nothing is listed in `signoff/pending`.
 Closed by commit `9f318ba`: slice utilization, 54.4% at placement against 54%,
 with the slice's clock window met at 51.9 ps (`runs/slice-09-outline.rst`).
 
-The test command (`bash .ci/run`) passed all 12 steps on commit `8bfe862`
+The test command (`bash .ci/run`) passed all 12 steps on commit `ba1a630`
 in a fresh clone with an empty HOME, in about 13 minutes; after it only this
 README has changed. `make faults` caught
 15 of 15 on the build of slice run 9 and top run 14.
