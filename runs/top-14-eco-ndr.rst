@@ -24,8 +24,8 @@ detailed router with nothing else changed (six threads)::
 The same reload with the rules kept had read 230 violations, each on a
 clock net (top run 12). The violations therefore come from those rules
 being applied to the reloaded wires; the sign-off's routing check holds
-such nets to the LEF's spacing, not to the rules, and passed run 11. Why
-the writing run left 0 with the same rules was not looked into.
+such nets to the LEF's spacing, not to the rules, and passed run 11. Where
+the violations lie is in the section before the decision.
 
 The change
 ----------
@@ -120,6 +120,31 @@ and pass: ``make reset4``, ``wb-latency``, ``gating``, ``scan-shift``,
 ``vt-share`` (top 14.51% SLVT), ``hold-share`` (top 4.89%), ``idle-power``
 (5.56%), ``check-floorplan`` and ``slice-window``; ``make faults`` caught
 15 of 15 broken inputs.
+
+Later diagnosis: where the 230 violations lie
+---------------------------------------------
+
+Two more diagnostic sessions read top run 11's routed database and ran one
+pass of the detailed router on it with nothing else changed (four threads
+each). Every one of the tree builder's rules asks for twice the layer's
+spacing on every layer from M1 to M7 (36 nm on M1 to M3, against the
+layers' 18 nm). The top routes clock nets on M4 to M7 only, so such a net's
+wires on M1 and M2 are the short pieces that reach the cells' pins.
+
+- With the rules kept, the router again read 230 violations, all of them
+  metal spacing: 152 on M1 and 78 on M2, none above. 97 of them are
+  against the VDD or VSS rails, 63 name a clock cell, and 57 name the clock
+  net alone.
+- With the rules kept but their spacing on M1 and M2 set to the layers'
+  own, it read 0.
+
+The violations are therefore the rules' double spacing applied to the pin
+pieces on M1 and M2, which cannot keep 36 nm from the rails and the cells'
+own shapes. The routing run that wrote those pieces left 0 violations; that
+its checks leave the pin pieces out of the rules is the likely reason, but
+the router's source was not read to confirm it. The ECO stage's clearing of
+the rules changes no wire of those nets, and the sign-off's routing check
+holds them to the LEF's spacing.
 
 Decision
 --------

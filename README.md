@@ -155,10 +155,14 @@ views are typical only and their power is the planned 3.0 and 1.0 mW.
   It clears the tree builder's double-spacing rules on 72 clock nets before
   it routes, since with them the detailed router reads 230 spacing
   violations on a reloaded routed top and then stops (DRT-1231,
-  `runs/top-12-eco-trial.rst`, `runs/top-14-eco-ndr.rst`). Those nets keep
-  the wires that the main flow routed under the rules, and sign-off holds
-  them to the LEF's spacing only. Why the routing run itself left no
-  violations under the same rules was not looked into.
+  `runs/top-12-eco-trial.rst`, `runs/top-14-eco-ndr.rst`). All 230 lie on
+  M1 and M2, the pieces of those nets that reach the cells' pins, where the
+  rules ask for 36 nm against the layers' 18 nm; with the rules' spacing on
+  those two layers set to the layers' own, the reload reads none. Those nets
+  keep the wires that the main flow routed under the rules, and sign-off
+  holds them to the LEF's spacing. Why the routing run that wrote the pin
+  pieces did not count them against the rules was not confirmed in the
+  router's source.
 - The spine's clock stage re-hangs registers that the tree builder put on far
   leaves, one BUFx8 each. This repairs a poor clustering after the fact.
 - The slice closes setup by 13.8 ps only after the ECO rounds swap near-critical
