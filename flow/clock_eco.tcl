@@ -91,6 +91,40 @@ proc chain_delay {master count} {
   return [expr {$first + ($count - 1) * $::step}]
 }
 
+# A chain moves an SRAM by whole steps. Where the first step would carry it
+# further past the floor than its read paths have slack, the SRAM's own
+# buffer instead takes the strongest smaller drive of its flavour that
+# brings it to within 2 ps of the floor, timed on the extracted wires (the
+# window keeps 8 ps of the plan's 60 for the estimate), and the chain is
+# used only if none does. In the third clean rebuild one SRAM lay 4.8 ps
+# under the floor with -1.9 ps of read slack, and a BUFx2 moved it 31 ps
+# (runs/clean-03-make-signoff.rst).
+set smaller_drives {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f}
+set smaller_drive_tolerance 2.0
+set resized [dict create]
+proc smaller_drive {name time floor buffer} {
+  set master [[$buffer getMaster] getName]
+  if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> drive flavour]} {
+    return ""
+  }
+  set index [lsearch -exact $::smaller_drives $drive]
+  if {$index < 0} {
+    return ""
+  }
+  set pin [get_pins $name/clk]
+  foreach candidate [lrange $::smaller_drives [expr {$index + 1}] end] {
+    replace_cell [$buffer getName] $candidate$flavour
+    set arrival [arrival $pin]
+    if {$arrival >= $floor - $::smaller_drive_tolerance} {
+      set slew [get_property $pin slew_max]
+      replace_cell [$buffer getName] $master
+      return [list $candidate$flavour [expr {$arrival - $time}] $slew]
+    }
+  }
+  replace_cell [$buffer getName] $master
+  return ""
+}
+
 set sram_count [dict create]
 set key_shift [dict create]
 dict for {name fields} $srams {
@@ -101,6 +135,15 @@ dict for {name fields} $srams {
     incr count
   }
   set shift [chain_delay $master $count]
+  if {$count > 0 && $time + $shift - $floor > $slack} {
+    set choice [smaller_drive $name $time $floor $buffer]
+    if {$choice ne ""} {
+      lassign $choice drive shift slew
+      set count 0
+      dict set resized [$buffer getName] [list $buffer $drive]
+      puts [format "clock_eco: %s takes %s for its buffer, %.1f ps later, slew %.1f ps" $name $drive $shift $slew]
+    }
+  }
   dict set sram_count $name $count
   if {![dict exists $key_shift $key] || $shift > [dict get $key_shift $key]} {
     dict set key_shift $key $shift
@@ -154,6 +197,9 @@ dict for {leaf count} $leaf_count {
 dict for {name fields} $srams {
   incr added [add_delay [lindex $fields 3] [dict get $sram_count $name]]
 }
+dict for {name fields} $resized {
+  replace_cell $name [lindex $fields 1]
+}
 puts "clock_eco: $added delay buffers"
 
 # PLACEMENT
@@ -176,6 +222,13 @@ set touched [dict create]
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name fields} $resized {
+  foreach iterm [[lindex $fields 0] getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     dict set touched [$net getName] $net
