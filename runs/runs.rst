@@ -307,6 +307,33 @@ are estimates, because those models have typical timing only.
      - 0
      - 3,644
      - top-14-eco-ndr
+   * - slice, clean rebuild 3, first attempt (commit ``340d468``); the clock stage differs from run 9 by three cells' orientation
+     - final, GDS (the top stopped by hand in its clock stage)
+     - -5.4 (flow)
+     - -41.4
+     - +2.3 (flow)
+     - 0
+     - 0
+     - 2,583
+     - clean-03-make-signoff
+   * - slice 10: clean rebuild 3, second attempt (commit ``09670e9``, finer SRAM step in the clock ECO)
+     - final, GDS, views, sign-off (pass), own checks (pass)
+     - +6.6 (sign-off)
+     - 0
+     - +2.2 (sign-off)
+     - 0
+     - 0
+     - 2,583
+     - clean-03-make-signoff
+   * - top 15: clean rebuild 3 on slice 10 (commit ``09670e9``)
+     - final, GDS, views, sign-off (record check fails), flat timing (misses), own checks
+     - 0.0 (sign-off; lock-up latches), +6.6 (flat, in slice 0)
+     - 0
+     - +9.9 (sign-off), +2.2 (flat)
+     - 0
+     - 0
+     - 3,661
+     - clean-03-make-signoff
 
 The main sign-off figures of each level are kept in ``signoff.csv``, which
 ``signoff run --record`` writes and the sign-off's record check compares.

@@ -1,0 +1,211 @@
+Clean rebuild 3: slice run 10 and top run 15, and a clock stage that does not repeat
+=========================================================================================
+
+A fresh clone of commit ``340d468`` (top run 14's flow), with ``build``
+linked to an empty folder, ran ``make signoff SIGNOFF_JOBS=8`` on the
+machine of 15 cores, stages pinned to 10 threads, from 17:06 UTC.
+
+First attempt: the slice misses setup
+-------------------------------------
+
+Synthesis, floorplan, grid, scan and placement came out byte for byte equal
+to slice run 9. The clock stage did not: its database differs from run 9's
+in the orientation of three cells (two of the clock root's delay buffers
+and one flop), and its log differs in one line only::
+
+  run 9:    [INFO DPL-0020] Mirrored 9001 instances
+  rebuild:  [INFO DPL-0020] Mirrored 9002 instances
+
+A third run of the stage by hand, from the same placed database at the same
+thread count on a quieter machine, wrote a third database, which differs
+from run 9's in one flop's orientation. Every figure and timing report of
+the stage is the same in all three; only a hold report differs, by 0.1 ps
+on one clock buffer. ``optimize_mirroring`` run alone on one stage's output
+gave the same result in two runs at 10 threads and two at 1 thread, so what
+differs between runs of the stage was not found. For part of the first
+attempt's clock stage the machine also carried two diagnostic sessions of
+four threads (the spacing diagnosis in ``top-14-eco-ndr``).
+
+From that one orientation on, the slice took another course. The figures
+that each stage reads from the extraction of its input (setup at SS)::
+
+  stage                 run 9      rebuild
+  after global route    -55.0      -35.3 ps
+  before the clock ECO   -2.4       -1.9 ps
+  before ECO round 4    +13.1      -12.8 ps
+  final                 +13.8       -5.4 ps (TNS -41.4 ps)
+
+The clock ECO is where the two part. It brings every SRAM up to the
+window's floor (the latest flop less 52 ps) with chains of BUFx2 ahead of
+the SRAM's own buffer, in whole steps of 26 ps (40 ps for the first one
+ahead of a BUFx12f). In the rebuild the latest flop was 1.1 ps later than in
+run 9 (420.7 against 419.6 ps), so the floor rose to 368.7 ps, and bank 0's
+third SRAM, at 363.9 ps with -1.9 ps of read slack, lay 4.8 ps under it::
+
+  clock_eco: u_bank0_ram2.u_macro at 363.9 ps, read slack -1.9 ps, 1 buffers for 26.0 ps
+
+The BUFx2 moved it 31 ps on the extracted wires. The registers that capture
+its read data could not follow, since they would have passed the latest
+flop, and the read paths lost what the SRAM gained. In run 9 the same SRAM
+sat at 371.3 ps, above the floor, and took no buffer. Rounds 3 and 4
+recovered part of it, but the paths are already of the fastest flavour, and
+round 4's pin swaps, which the resizer read as +11.5 ps, came to nothing
+once routed. The worst path of the final slice::
+
+  Startpoint: u_bank0_ram2.u_macro
+  Endpoint: u_lanes.write_row[279]$_DFFE_PP_
+  ...
+  clk_eco_delay5927/Y (BUFx2_ASAP7_75t_R)     324.7
+  u_bank0_ram2.u_macro/clk (fakeram_256x128)  393.6
+  slack (VIOLATED)                             -5.4
+
+A fifth ECO round, tried on the rebuild's routed slice outside the build,
+found 42 paths within the margin and only 4 cells to make faster, and
+the resizer again only swapped pins. It was not pursued.
+
+The first attempt was stopped by hand in the top's clock stage, once the
+slice's figures were known.
+
+The change
+----------
+
+Commit ``09670e9`` gives the clock ECO a finer step for that case: where an
+SRAM's first whole step would carry it further past the floor than its read
+slack, the SRAM's own buffer takes the strongest smaller drive of its
+flavour that lands it within 2 ps of the floor, timed on the extracted
+wires, and the chain is used only where none does. On the rebuild's
+database::
+
+  clock_eco: u_bank0_ram2.u_macro takes BUFx5_ASAP7_75t_SL for its buffer, 4.4 ps later, slew 113.5 ps
+
+The window keeps 8 ps of the plan's 60 for the estimate, and a resized
+buffer leaves the SRAM 0.4 ps under the floor here. The rule does not fire
+on slice run 9's database: the stage of commit ``09670e9``, run on run 9's
+input at ten threads, printed the same seven SRAM lines as run 9's log,
+resized no buffer, and wrote run 9's clock ECO database byte for byte.
+
+Second attempt: the same clone under commit ``09670e9``
+------------------------------------------------------
+
+The clone was brought to commit ``09670e9`` and ``make signoff
+SIGNOFF_JOBS=8`` run again from 18:45 UTC; its slice is slice run 10 and its
+top is top run 15. The stamps of the stages up to
+the slice's clock ECO matched, so the slice started again from there, from
+the same database as the first attempt, and everything after it (the rest of
+the slice, the top from placement, views, sign-off and the own checks) was
+built again. The slice, stage by stage (setup at SS on each stage's
+extraction, then after its repair)::
+
+  stage          before     after
+  clock ECO      -1.9 ps    (43 delay buffers, one SRAM buffer resized)
+  ECO round 3   -30.4 ps    +2.9 ps (estimate)
+  ECO round 4    -2.0 ps    -2.0 ps (estimate)
+  slew round     +6.2 ps
+  final          +6.6 ps, TNS 0, hold +2.2 ps at FF
+
+The worst setup path of the final slice runs from bank 0's first SRAM to
+``u_lanes.write_row[57]``, and the worst hold path from
+``u_scheduler.meta_update_q[8]`` to the metadata SRAM. The slice's clock
+window (``make slice-window``) is 57.9 ps against the plan's 60 (run 9:
+51.9 ps): flops at 234.2 to 275.8 ps and SRAMs at 217.8 to 244.1 ps from the
+slice's clock pin at SS, the earliest sink being the SRAM whose buffer was
+resized.
+
+The top was then built again from placement, since the slice's views had
+changed. Its clock stage, routing and ECO stage ran without error; the ECO
+stage found 46 slew violations (worst -40.6 ps against the flow's 280 ps),
+routed 126 nets again, cleared the tree builder's rules on 71 nets and
+ended with 0 routing violations.
+
+Results of the second attempt
+-----------------------------
+
+``signoff run`` in the clone, and the own checks that ``make signoff`` runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice run 9 and top run 14 (signed off)
+     - this rebuild
+   * - slice sign-off
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 28 checks (its record check among them)
+   * - slice setup at SS and hold at FF (sign-off)
+     - +13.8 and +2.9 ps
+     - +6.6 and +2.2 ps
+   * - top sign-off
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF FAIL: 28 checks pass, the record check fails on the wire
+       length (188,140 um against the recorded 180,920, within 3,620)
+   * - top setup at SS and hold at FF (sign-off)
+     - 0.0 (lock-up latches) and +7.3 ps
+     - 0.0 (lock-up latches) and +9.9 ps
+   * - top power and cell area (sign-off)
+     - 227.9 mW, 3,643.9 um2
+     - 228.1 mW, 3,660.7 um2
+   * - flat setup at edge-triggered endpoints, SS
+     - +13.8 ps
+     - +6.6 ps (``u_slice0/u_lanes.write_row[57]``)
+   * - flat insertion and skew, SS and FF
+     - 463.8 and 56.0 ps; 287.4 and 32.0 ps
+     - 475.6 and 71.4 ps; 294.3 and 42.5 ps
+   * - each slice's window, SS and FF (limit 60 ps)
+     - 51.9 and 30.4 ps
+     - 57.9 and 24.2 ps
+   * - slices' windows aligned, SS and FF (limit 10 ps)
+     - 4.1 and 1.6 ps
+     - **13.4 ps (miss)** and 6.7 ps
+   * - spine inside the slices' window, SS
+     - 436.3 to 461.9 in 407.8 to 463.8 ps
+     - 426.5 to 454.4 in 404.3 to 475.6 ps
+   * - spine inside the slices' window, FF
+     - 259.9 to 276.1 in 255.4 to 287.4 ps
+     - **251.8 to 278.0 in 263.4 to 294.3 ps (miss, 11.6 ps early)**
+   * - ``make reset4``, ``wb-latency``, ``gating``, ``scan-shift``,
+       ``check-floorplan``, ``slice-window``
+     - pass
+     - pass
+   * - SLVT share, slice and top (limit 32%)
+     - 12.7% and 14.5%
+     - 12.6% and 14.4%
+   * - hold-buffer share, slice and top (limit 10%)
+     - 4.5% and 4.9%
+     - 3.8% and 5.0%
+   * - idle standard-cell power (limit 15% of full load)
+     - 5.56%
+     - 5.97%
+
+The slices' pins no longer land together. Flat timing puts slices 0 and 1
+(north) 13.4 ps ahead of slices 2 and 3 (south) at SS. The top's clock
+stage balances the four slice pins on its placement estimate: it read the
+north pins at about 219 ps and the south ones at 193 ps, and gave each
+south branch one BUFx8 (to 219.6 and 219.0 ps). Routed and extracted, the
+north pins land at about 186.5 ps and the south ones at about 199.9 ps
+(each slice's earliest sink less the 217.8 ps from its pin that ``make
+slice-window`` reads), that is 32 and 20 ps earlier than the estimate. In
+top run 11 the same stage, with the same one buffer on each south branch,
+left the slices 4.1 ps apart. The stage has no measurement of the routed
+pins, and no ECO corrects them after routing. At FF the spine's earliest
+registers fall 11.6 ps ahead of the slices' earliest sink; at SS they lie
+inside the slices' window.
+
+Conclusion
+----------
+
+- ``make signoff`` from a clean checkout does not repeat the signed-off
+  build: the slice's clock stage writes a slightly different database from
+  run to run, and later stages carry the difference into figures that move
+  by tens of picoseconds.
+- With the clock ECO's finer step (commit ``09670e9``), the rebuilt slice
+  signs off, with less margin than run 9.
+- The rebuilt top misses two of the plan's clock targets in flat timing:
+  the slices' alignment at SS and the spine's place in the slices' window
+  at FF. Its sign-off fails only the record check, whose figures are those
+  of top run 14. Both misses are open; the fix they call for is a
+  measurement of the routed slice pins and a correction after routing,
+  which the flow does not have.
+- Slice run 9 and top run 14 remain the signed-off build. The new rule does
+  not fire on run 9's clock ECO, whose database the new stage wrote again
+  byte for byte, so the current flow still yields run 9 from run 9's
+  clock-stage database.

@@ -21,7 +21,10 @@ design review (`doc/design_review.rst`). Runs and their records are in
 ## Status
 
 **Both levels end in SIGNOFF PASS, and every own check passes, on the
-build of commit `feb154b`.** The slice is run 9 of a clean rebuild of
+build of commit `feb154b`. A later clean rebuild did not repeat it and
+missed two clock targets at the top; see Open below.** Since `feb154b` the
+flow has changed only in the slice's clock ECO (commit `09670e9`); run on
+run 9's input, the new stage wrote run 9's database byte for byte. The slice is run 9 of a clean rebuild of
 commit `a76b19f`: a fresh clone with an empty build folder built both levels
 from RTL to GDS and views, the slice and the top's placement under commit
 `71bac31`, whose flow for those stages is the same, and the rest under
@@ -71,7 +74,28 @@ in a fresh clone with an empty HOME, in about 13 minutes; after it only this
 README has changed. `make faults` caught
 15 of 15 on the build of slice run 9 and top run 14.
 
-Open: nothing against a target. The margins that are thinnest are listed
+Open: a clean rebuild does not repeat this build, and the last one missed
+two of the plan's clock targets at the top (`runs/clean-03-make-signoff.rst`).
+`make signoff SIGNOFF_JOBS=8` in a fresh clone of commit `340d468` wrote a
+slice clock-stage database that differs from run 9's in three cells'
+orientation; a third run of that stage gave a third database. From there the
+slice ended at -5.4 ps setup at SS, because the clock ECO moved one SRAM
+with -1.9 ps of read slack by a whole 31 ps step. Commit `09670e9` gives the
+clock ECO a finer step for that case (a smaller drive of the SRAM's own
+buffer), which does not fire on run 9. Under it the same clone built slice
+run 10, which signs off (setup +6.6 ps, hold +2.2 ps, clock window 57.9 ps),
+and top run 15, whose sign-off passes every check but the record check
+(wire length 4% over the recorded run 14) and whose flat timing misses:
+
+- the slices' alignment at SS, 13.4 ps against 10 ps: the top's clock stage
+  balances the four slice pins on its placement estimate, and routed, the
+  north pins land 32 ps and the south pins 20 ps ahead of it;
+- the spine inside the slices' window at FF: its earliest registers are
+  11.6 ps ahead of the slices' earliest sink.
+
+Every other own check passes on that build. The fix these call for, a
+measurement of the routed slice pins with a correction after routing, is
+not in the flow. The thinnest margins of the signed-off build are listed
 under known weaknesses.
 
 | target | limit | measured | source |
@@ -127,10 +151,13 @@ views are typical only and their power is the planned 3.0 and 1.0 mW.
   flop endpoint has +18.8 ps (`u_egress.egr_data[113]` from `egr_ready`, in
   the sign-off's own slack list), and flat timing reads +13.8 ps at SS inside
   slice 0. The spine fits the slices' clock window with 1.9 ps to spare at SS and
-  4.5 ps at FF. The clean rebuild repeated the slice byte for byte and the
+  4.5 ps at FF. The second clean rebuild repeated the slice byte for byte and the
   top through placement. Top run 14 adds only the ECO stage and what follows
   it to that rebuild's routed top, and two runs of the stage wrote the same
-  database; no whole clean rebuild has been run under `feb154b`. The tree builder was not repeatable at ten threads
+  database. The third clean rebuild did not repeat the slice's clock stage
+  (see Open above), so the signed-off databases are one outcome of a flow
+  that does not always repeat; which step of that stage varies was not
+  found. The tree builder was not repeatable at ten threads
   (three runs of the top's clock stage from one placed database gave 25,821,
   25,822 and 25,824 cells) and runs on one thread (`runs/top-07-cts-one-thread.rst`).
   A change anywhere ahead of the top's clock stage can move the spine's
