@@ -178,17 +178,44 @@ Results of the second attempt
 
 The slices' pins no longer land together. Flat timing puts slices 0 and 1
 (north) 13.4 ps ahead of slices 2 and 3 (south) at SS. The top's clock
-stage balances the four slice pins on its placement estimate: it read the
-north pins at about 219 ps and the south ones at 193 ps, and gave each
-south branch one BUFx8 (to 219.6 and 219.0 ps). Routed and extracted, the
-north pins land at about 186.5 ps and the south ones at about 199.9 ps
-(each slice's earliest sink less the 217.8 ps from its pin that ``make
-slice-window`` reads), that is 32 and 20 ps earlier than the estimate. In
-top run 11 the same stage, with the same one buffer on each south branch,
-left the slices 4.1 ps apart. The stage has no measurement of the routed
-pins, and no ECO corrects them after routing. At FF the spine's earliest
-registers fall 11.6 ps ahead of the slices' earliest sink; at SS they lie
-inside the slices' window.
+stage pads the four slice pins level on its placement estimate: its log
+reads the south pins at 193 ps and gives each south branch one BUFx8, to
+219.6 and 219.0 ps, level with the north pins. A session that read the
+arrival at each slice's clock pin (SS, the flow's SDC) in the stage's saved
+database and in the routed, extracted top found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - slices 0 and 1 (north)
+     - slices 2 and 3 (south)
+     - apart
+   * - top run 11, end of the clock stage (estimate)
+     - 221.5, 221.5 ps
+     - 231.3, 230.3 ps
+     - 9.3 ps
+   * - top run 11, routed (run 14 keeps its clock wires)
+     - 221.8, 221.8 ps
+     - 224.5, 224.1 ps
+     - 2.5 ps
+   * - top run 15, end of the clock stage (estimate)
+     - 220.8, 220.7 ps
+     - 233.8, 233.4 ps
+     - 12.9 ps
+   * - top run 15, routed
+     - 216.4, 216.7 ps
+     - 228.2, 228.2 ps
+     - 11.7 ps
+
+So in both builds the south pins lose 10 to 14 ps between the padding and
+the end of the stage, on the stage's own estimate, and only routing brought
+them back together in run 11. Which step after the padding moves them
+(the legalization of the new buffers, the spine's groups and leaves, or the
+repairs) was not isolated. The stage does not measure the slice pins again
+at its end, and no ECO corrects them after routing. At FF the spine's
+earliest registers fall 11.6 ps ahead of the slices' earliest sink; at SS
+they lie inside the slices' window.
 
 Conclusion
 ----------
@@ -202,9 +229,10 @@ Conclusion
 - The rebuilt top misses two of the plan's clock targets in flat timing:
   the slices' alignment at SS and the spine's place in the slices' window
   at FF. Its sign-off fails only the record check, whose figures are those
-  of top run 14. Both misses are open; the fix they call for is a
-  measurement of the routed slice pins and a correction after routing,
-  which the flow does not have.
+  of top run 14. Both misses are open. The first comes from the top's clock
+  stage, which ends with the south slice pins 13 ps behind the north ones
+  on its own estimate; the fix it calls for is a measurement of the slice
+  pins at the end of that stage, and after routing, with a correction.
 - Slice run 9 and top run 14 remain the signed-off build. The new rule does
   not fire on run 9's clock ECO, whose database the new stage wrote again
   byte for byte, so the current flow still yields run 9 from run 9's

@@ -88,14 +88,15 @@ and top run 15, whose sign-off passes every check but the record check
 (wire length 4% over the recorded run 14) and whose flat timing misses:
 
 - the slices' alignment at SS, 13.4 ps against 10 ps: the top's clock stage
-  balances the four slice pins on its placement estimate, and routed, the
-  north pins land 32 ps and the south pins 20 ps ahead of it;
+  pads the four slice pins level early in the stage, but ends with the
+  south pins 13 ps behind the north ones on its own estimate (9 ps in top
+  run 11, where routing brought them within 2.5 ps);
 - the spine inside the slices' window at FF: its earliest registers are
   11.6 ps ahead of the slices' earliest sink.
 
-Every other own check passes on that build. The fix these call for, a
-measurement of the routed slice pins with a correction after routing, is
-not in the flow. The thinnest margins of the signed-off build are listed
+Every other own check passes on that build. The fix the first calls for,
+a measurement of the slice pins at the end of the top's clock stage and
+after routing, with a correction, is not in the flow. The thinnest margins of the signed-off build are listed
 under known weaknesses.
 
 | target | limit | measured | source |
