@@ -64,7 +64,8 @@ lands more than 10 ps ahead of its goal a buffer of the size that brings it
 nearest, and aims the spine 4 ps earlier. The spine lands at 436.3 to
 461.8 ps against the slices' 407.8 to 463.8 ps at SS, and at 259.9 to
 276.1 ps against 255.4 to 287.4 ps at FF (`runs/top-10-early-leaves.rst`).
-Nothing is listed in `signoff/pending`.
+The third clean rebuild missed this window again at FF, and it is listed
+in `signoff/pending` with the slices' alignment (see Open below).
 
 Closed by commit `9f318ba`: slice utilization, 54.4% at placement against 54%,
 with the slice's clock window met at 51.9 ps (`runs/slice-09-outline.rst`).
@@ -94,7 +95,9 @@ and top run 15, whose sign-off passes every check but the record check
 - the spine inside the slices' window at FF: its earliest registers are
   11.6 ps ahead of the slices' earliest sink.
 
-Every other own check passes on that build. The fix the first calls for,
+Both misses stand in `signoff/pending` as rows of the project's own
+checks; no sign-off key is listed there, since the signed-off build passes
+every one. Every other own check passes on that build. The fix the first calls for,
 a measurement of the slice pins at the end of the top's clock stage and
 after routing, with a correction, is not in the flow. The thinnest margins of the signed-off build are listed
 under known weaknesses.
