@@ -178,9 +178,10 @@ Results of the second attempt
 
 The slices' pins no longer land together. Flat timing puts slices 0 and 1
 (north) 13.4 ps ahead of slices 2 and 3 (south) at SS. The top's clock
-stage pads the four slice pins level on its placement estimate: its log
-reads the south pins at 193 ps and gives each south branch one BUFx8, to
-219.6 and 219.0 ps, level with the north pins. A session that read the
+stage pads the four slice pins on its placement estimate: its log reads
+the south pins at 193.0 and 192.6 ps, about 14 ps ahead of the north pins
+(about 207 ps on the same measure), and gives each south branch one BUFx8,
+to 219.6 and 219.0 ps. A session that read the
 arrival at each slice's clock pin (SS, the flow's SDC) in the stage's saved
 database and in the routed, extracted top found:
 
@@ -208,12 +209,21 @@ database and in the routed, extracted top found:
      - 228.2, 228.2 ps
      - 11.7 ps
 
-So in both builds the south pins lose 10 to 14 ps between the padding and
-the end of the stage, on the stage's own estimate, and only routing brought
-them back together in run 11. Which step after the padding moves them
-(the legalization of the new buffers, the spine's groups and leaves, or the
-repairs) was not isolated. The stage does not measure the slice pins again
-at its end, and no ECO corrects them after routing. At FF the spine's
+The padding itself sets this. The stage pads a slice pin with whole BUFx8s
+when it lies more than 14 ps ahead of the latest slice pin, and a BUFx8
+there adds about 27 ps. The south pins lay about 14 ps ahead, so one BUFx8
+each carried them about 13 ps past the north pins. The stage's own measure
+(the clock-arrival helper that its padding uses) reads the end-of-stage
+database at 206.5 and 206.4 ps north and 219.1 and 218.7 ps south, about
+14.5 ps under the pins' arrival property above, and a rerun of the stage
+from the same placed database with a probe after the padding read the
+pins at 221.6, 221.2, 234.3 and 233.7 ps, as at the stage's end. Nothing
+later in the stage moves them by more than 0.5 ps. With 27 ps steps the rule can leave a pin up
+to about 13.5 ps from the others whichever way it decides, more than the
+plan's 10 ps; in run 11 routing happened to bring them within 2.5 ps. The
+fix this calls for is a finer step at the slice pins (a choice of buffer
+sizes, as the spine's early leaves already get), which has not been made.
+At FF the spine's
 earliest registers fall 11.6 ps ahead of the slices' earliest sink; at SS
 they lie inside the slices' window.
 
@@ -230,9 +240,9 @@ Conclusion
   the slices' alignment at SS and the spine's place in the slices' window
   at FF. Its sign-off fails only the record check, whose figures are those
   of top run 14. Both misses are open. The first comes from the top's clock
-  stage, which ends with the south slice pins 13 ps behind the north ones
-  on its own estimate; the fix it calls for is a measurement of the slice
-  pins at the end of that stage, and after routing, with a correction.
+  stage, whose 27 ps step at the slice pins carried the south pins about
+  13 ps past the north ones; it calls for a finer step there. The cause of
+  the second was not isolated.
 - Slice run 9 and top run 14 remain the signed-off build. The new rule does
   not fire on run 9's clock ECO, whose database the new stage wrote again
   byte for byte, so the current flow still yields run 9 from run 9's

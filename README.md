@@ -89,17 +89,18 @@ and top run 15, whose sign-off passes every check but the record check
 (wire length 4% over the recorded run 14) and whose flat timing misses:
 
 - the slices' alignment at SS, 13.4 ps against 10 ps: the top's clock stage
-  pads the four slice pins level early in the stage, but ends with the
-  south pins 13 ps behind the north ones on its own estimate (9 ps in top
-  run 11, where routing brought them within 2.5 ps);
+  pads a slice pin in whole BUFx8 steps of about 27 ps, and one step carried
+  the south pins, 14 ps ahead, about 13 ps past the north ones (9 ps in top
+  run 11, where routing happened to bring them within 2.5 ps);
 - the spine inside the slices' window at FF: its earliest registers are
   11.6 ps ahead of the slices' earliest sink.
 
 Both misses stand in `signoff/pending` as rows of the project's own
 checks; no sign-off key is listed there, since the signed-off build passes
-every one. Every other own check passes on that build. The fix the first calls for,
-a measurement of the slice pins at the end of the top's clock stage and
-after routing, with a correction, is not in the flow. The thinnest margins of the signed-off build are listed
+every one. Every other own check passes on that build. The first calls for a finer step
+at the slice pins (a choice of buffer sizes, as the spine's early leaves
+get), which is not yet in the flow; the cause of the second was not
+isolated. The thinnest margins of the signed-off build are listed
 under known weaknesses.
 
 | target | limit | measured | source |
