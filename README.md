@@ -70,9 +70,9 @@ in `signoff/pending` with the slices' alignment (see Open below).
 Closed by commit `9f318ba`: slice utilization, 54.4% at placement against 54%,
 with the slice's clock window met at 51.9 ps (`runs/slice-09-outline.rst`).
 
-The test command (`bash .ci/run`) passed all 12 steps on commit `ba1a630`
-in a fresh clone with an empty HOME, in about 13 minutes; after it only this
-README has changed. `make faults` caught
+The test command (`bash .ci/run`) passed all 12 steps on commit `8faaa54`
+in a fresh clone with an empty HOME, in about 12 minutes; after it only this
+README, the run records and the wording of `signoff/pending` have changed. `make faults` caught
 15 of 15 on the build of slice run 9 and top run 14.
 
 Open: a clean rebuild does not repeat this build, and the last one missed
