@@ -92,15 +92,19 @@ and top run 15, whose sign-off passes every check but the record check
   pads a slice pin in whole BUFx8 steps of about 27 ps, and one step carried
   the south pins, 14 ps ahead, about 13 ps past the north ones (9 ps in top
   run 11, where routing happened to bring them within 2.5 ps);
-- the spine inside the slices' window at FF: its earliest registers are
-  11.6 ps ahead of the slices' earliest sink.
+- the spine inside the slices' window at FF: its earliest registers (the
+  steering's credit registers of queue 1 and part of the egress capture
+  register) are 11.6 ps ahead of the slices' earliest sink. Their arrivals
+  grow about 1.7 times from FF to SS and the slices' 1.53 times, so the
+  spine fits both corners only when it sits late in the slices' window.
 
 Both misses stand in `signoff/pending` as rows of the project's own
 checks; no sign-off key is listed there, since the signed-off build passes
 every one. Every other own check passes on that build. The first calls for a finer step
 at the slice pins (a choice of buffer sizes, as the spine's early leaves
-get), which is not yet in the flow; the cause of the second was not
-isolated. The thinnest margins of the signed-off build are listed
+get), which is not yet in the flow; the second calls for aiming the spine
+later, or for spine delay that scales between corners as the slices'
+trees do, and neither has been tried. The thinnest margins of the signed-off build are listed
 under known weaknesses.
 
 | target | limit | measured | source |
