@@ -235,7 +235,10 @@ to 404.3 ps). A spine that fits the slices' window at SS therefore lands
 early at FF unless it sits late in that window; in top run 14 its earliest
 sinks (the ingress data register, 259.9 ps at FF) fitted with 4.5 ps to
 spare. Why these registers land 8 ps earlier at FF in this build than the
-earliest did in run 14 was not traced further.
+earliest did in run 14 was not traced further. Moving the spine alone
+would not do: its spread at FF is 26.2 ps (16.2 ps in run 14), wider than
+one slice's own window there (24.2 ps), so its early groups must come
+closer to the rest as well.
 
 Conclusion
 ----------
@@ -254,7 +257,8 @@ Conclusion
   13 ps past the north ones; it calls for a finer step there. The second comes from
   the spine's arrivals growing about 1.7 times from FF to SS against the
   slices' 1.53, so that the spine fits both corners only when it sits late
-  in the slices' window.
+  in the slices' window, and from a spine spread at FF (26.2 ps) wider
+  than run 14's (16.2 ps).
 - Slice run 9 and top run 14 remain the signed-off build. The new rule does
   not fire on run 9's clock ECO, whose database the new stage wrote again
   byte for byte, so the current flow still yields run 9 from run 9's
