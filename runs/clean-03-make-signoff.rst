@@ -240,6 +240,27 @@ would not do: its spread at FF is 26.2 ps (16.2 ps in run 14), wider than
 one slice's own window there (24.2 ps), so its early groups must come
 closer to the rest as well.
 
+Trial: a finer step at the slice pins (not committed)
+----------------------------------------------------
+
+A copy of the top's clock stage, run outside the build from top run 15's
+placed database, gave each slice pin more than 3 ps ahead of the latest
+one buffer of the size (BUFx4, BUFx6f, BUFx8, BUFx10, BUFx12f or BUFx16f)
+that lands it nearest, as the spine's early leaves get. The latest pin read
+207.3 ps on the stage's measure::
+
+  TRIAL u_slice2 BUFx6f  215.4   BUFx8 220.1   BUFx10 216.0   BUFx12f 210.9   BUFx16f 212.1
+  TRIAL cts: slice pin u_slice2 from 193.0 to 210.9 ps (latest 207.3) with BUFx12f_ASAP7_75t_L
+  TRIAL cts: slice pin u_slice3 from 192.6 to 210.5 ps (latest 207.3) with BUFx12f_ASAP7_75t_L
+
+On the pins' arrival property the south pins then read 225.3 and 224.9 ps
+against the north's 221.6 and 221.2, 3.7 ps apart where the committed
+stage leaves 12.9. Any one buffer there adds at least about 18 ps, so this
+is near the best a single buffer gives. The trial stopped later in the
+stage, at the spine's early leaves, because its copy restarted the leaf
+buffers' numbering and a name was taken twice; it was neither routed nor
+timed flat, and the flow is unchanged.
+
 Conclusion
 ----------
 

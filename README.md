@@ -102,7 +102,9 @@ Both misses stand in `signoff/pending` as rows of the project's own
 checks; no sign-off key is listed there, since the signed-off build passes
 every one. Every other own check passes on that build. The first calls for a finer step
 at the slice pins (a choice of buffer sizes, as the spine's early leaves
-get), which is not yet in the flow; the second calls for a narrower spine at FF
+get), which is not yet in the flow: a trial copy of the clock stage left
+the pins 3.7 ps apart in its estimate where the flow leaves 12.9, but was
+not routed; the second calls for a narrower spine at FF
 (26.2 ps wide here, 16.2 ps in top run 14, against one slice's 24.2 ps)
 and an aim later in the slices' window, or for spine delay that scales
 between corners as the slices' trees do; none of these has been tried. The thinnest margins of the signed-off build are listed
