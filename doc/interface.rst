@@ -78,7 +78,10 @@ Ingress
 A beat transfers on an edge where ``ing_valid`` and ``ing_ready`` are both
 high. The sender may raise ``ing_valid`` at any time, and must then hold the
 beat unchanged until it transfers. ``ing_ready`` may fall and rise without a
-beat waiting. Each present block of a beat is a gradient block or a
+beat waiting. Outside reset and the clear after it, ``ing_ready`` is low only
+while blocks back up inside the engine (behind a flush, under egress
+back-pressure, or arriving faster than their slice takes them), so an idle
+engine holds it high. Each present block of a beat is a gradient block or a
 configuration word, and the lower one (bits 63:0) comes first. A beat with
 ``ing_keep`` = 0 transfers and carries nothing.
 
@@ -99,7 +102,8 @@ lower half, so ``egr_keep`` is 01 or 11, and an absent upper half is 0. The
 engine does not wait for a second result to fill a beat. While ``egr_valid``
 is low, ``egr_keep`` and ``egr_data`` are 0. ``egr_valid`` falls within 5
 cycles after ``core_rst_n`` falls, as ``ing_ready`` does, and stays low until
-the clear after reset ends.
+the clear after reset ends. A result that transfers before ``egr_valid`` falls
+is valid.
 
 The switch core may hold ``egr_ready`` low for any time. Results then back up
 through the engine to the ingress, and ``ing_ready`` falls; no block or result

@@ -68,7 +68,8 @@ beat. A block for a disabled job is dropped without a trace.
 A flush (a configuration word with bit 16 set) first writes its job's entry as
 above. Then every slot of the engine is emptied: every block ahead of the flush
 in stream order is processed and its result is sent normally, and every block
-behind it finds all slots empty. Blocks behind a flush wait while it runs.
+behind it finds all slots empty. Blocks behind a flush wait while it runs,
+about 256 cycles, in which each slice clears its 256 metadata words.
 
 Each slot has 32 element sums ``S[i]`` (19-bit signed), 32 vote counts ``V[i]``
 (5-bit signed), an arrival count ``a`` (4 bits), an expected count ``x``
@@ -168,8 +169,8 @@ The scale is the BF16 number W 2^(X - 132), with the fraction truncated:
 
 In sum mode the scale is thus the mean absolute element sum, and in vote mode
 the mean contributor scale. A single contributor whose scale decodes without
-truncation or saturation comes back unchanged. The result tag is the completing
-block's tag.
+truncation or saturation comes back unchanged, with its sign bit 0. The result
+tag is the completing block's tag.
 
 Level boundary
 --------------
@@ -278,7 +279,8 @@ after a block's reads. Successive block starts in a slice are therefore at
 least two edges apart, whatever their banks. A start three edges after the
 previous one is also refused, because the metadata write of the previous block
 falls on that edge. Two blocks of one slice in one beat thus start two edges
-apart, and their results leave the slice two cycles apart.
+apart if their banks differ and four if they share one, and their results
+leave the slice as far apart.
 
 Both halves are written back 5 edges after the slice port captures the block,
 against a limit of 8.
