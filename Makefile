@@ -43,7 +43,7 @@ handoff: all $(TOP_VIEWS)/$(TOP)_ss.lib $(TOP_VIEWS)/$(TOP)_tt.lib $(TOP_VIEWS)/
 # own checks. A failing step does not stop the later ones, so one run lists
 # every miss; the target fails if any step failed.
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS := reset4 wb-latency gating scan-shift vt-share hold-share idle-power check-floorplan slice-window flat-timing
+OWN_CHECKS := reset4 reset-tree wb-latency gating scan-shift vt-share hold-share idle-power check-floorplan slice-window flat-timing
 
 signoff: handoff
 	@status=0; \

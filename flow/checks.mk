@@ -29,10 +29,25 @@ CHECK_FLOORPLAN_LEVELS ?= slice top
 VT_LIMIT_PCT := 32
 HOLD_LIMIT_PCT := 10
 
-.PHONY: reset4 wb-latency gating scan-shift vt-share hold-share idle-power check-floorplan maps faults slice-window
+.PHONY: reset4 reset-tree wb-latency gating scan-shift vt-share hold-share idle-power check-floorplan maps faults slice-window
 
 reset4:
 	scripts/reset4.sh $(CHECKS_BUILD)/reset4 $(TOP_SYNTH) $(SLICE_SYNTH) $(RESET4_NETLISTS)
+
+# RESET DISTRIBUTION
+# One reset register for each slice and one for the spine in the synthesized
+# top, and in the routed top each slice's on its slice's branch of the tree.
+# The routed netlist is read when it exists, and must when RESET4_NETLISTS is
+# "required".
+reset-tree:
+	python3 scripts/reset_tree.py $(TOP_SYNTH)
+	@if [ -s $(TOP_FINAL_NETLIST) ]; then \
+	  python3 scripts/reset_tree.py --branches $(TOP_FINAL_NETLIST); \
+	elif [ "$(RESET4_NETLISTS)" = required ]; then \
+	  echo "reset_tree: FAIL, missing $(TOP_FINAL_NETLIST)"; exit 1; \
+	else \
+	  echo "reset_tree: branches NOT RUN, missing $(TOP_FINAL_NETLIST)"; \
+	fi
 
 wb-latency:
 	scripts/wb_latency.sh $(CHECKS_BUILD)/wb_latency

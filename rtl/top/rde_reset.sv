@@ -16,10 +16,25 @@ module rde_reset (
   );
 
   // DISTRIBUTION
-  // One flop per destination. Synthesis merges equal flops unless they are kept.
+  // One flop per destination. Synthesis merges equal flops unless they are
+  // kept, and the flow keeps only registers declared with a keep attribute,
+  // one scalar each, since the bits of one kept vector are still merged.
+  (* keep *) logic spine_q;
+
   always_ff @(posedge core_clk) begin
-    spine_rst_n <= synced_rst_n;
-    slice_rst_n <= {4{synced_rst_n}};
+    spine_q <= synced_rst_n;
+  end
+
+  assign spine_rst_n = spine_q;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+    (* keep *) logic slice_q;
+
+    always_ff @(posedge core_clk) begin
+      slice_q <= synced_rst_n;
+    end
+
+    assign slice_rst_n[slice] = slice_q;
   end
 
 endmodule

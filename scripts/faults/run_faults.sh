@@ -102,6 +102,27 @@ fi
 expect reset4 'reset4_gates: FAIL' \
   scripts/reset4.sh "$work/reset4_work" "$work/reset4_top.v" "$slice_synth"
 
+# RESET DISTRIBUTION
+# Slice 1's rst_n moved onto slice 0's reset net in a copy of the routed top's
+# netlist, so one register drives two slices.
+python3 - "$top_netlist" "$work/reset_tree_bad.v" <<'PYTHON' || { echo "faults: FAIL, no slice rst_n pins in $top_netlist"; exit 1; }
+import re, sys
+text = open(sys.argv[1]).read()
+nets = {}
+for name in ("u_slice0", "u_slice1"):
+    match = re.search(r"\brde_slice\s+" + name + r"\s*\((.*?)\);", text, re.S)
+    pin = re.search(r"\.rst_n\s*\(([^()]*)\)", match.group(1)) if match else None
+    if not pin:
+        sys.exit(1)
+    nets[name] = (match, pin)
+match, pin = nets["u_slice1"]
+start = match.start(1) + pin.start(1)
+text = text[:start] + nets["u_slice0"][1].group(1) + text[match.start(1) + pin.end(1):]
+open(sys.argv[2], "w").write(text)
+PYTHON
+expect reset_tree 'reset_tree: FAIL .* drives rst_n of u_slice0 and u_slice1' \
+  python3 scripts/reset_tree.py --branches "$work/reset_tree_bad.v"
+
 # WRITE-BACK (RTL)
 patched_tree "$work/wb_tree" tests/wb_latency/fault_lost_row_write.patch
 expect wb_latency 'FAIL' \
