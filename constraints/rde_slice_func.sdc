@@ -3,10 +3,14 @@ create_clock -name core_clk -period 909 [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# The spine tree reaches the clock pin about 150 ps after the top's port, in
-# each of the four placed positions. Internal paths do not see it, and the port
-# budgets below count from the registers, so it only sets absolute arrivals.
-set_clock_latency -source 150 [get_clocks core_clk]
+# The top's tree reaches the clock pin 225 ps after the top's port at SS,
+# within 10 ps either way, in each of the four placed positions; the top's
+# flat timing check holds each placed pin to this. Internal paths do not see
+# it, and the port budgets below count from the registers, so it only sets
+# absolute arrivals.
+set slice_pin_latency_ps 225
+set slice_pin_tolerance_ps 10
+set_clock_latency -source $slice_pin_latency_ps [get_clocks core_clk]
 
 # VARIATION
 set_timing_derate -early 0.95 -cell_delay

@@ -3,8 +3,10 @@ create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# Same source latency as in function, from the spine tree.
-set_clock_latency -source 150 [get_clocks core_clk]
+# Same source latency as in function, from the top's tree.
+set slice_pin_latency_ps 225
+set slice_pin_tolerance_ps 10
+set_clock_latency -source $slice_pin_latency_ps [get_clocks core_clk]
 
 # VARIATION
 set_timing_derate -early 0.95 -cell_delay

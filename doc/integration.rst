@@ -94,8 +94,9 @@ sign-off command's ``sdc.tcl``, so they read only where that command is
 installed. The drivers are BUFx4 and the loads 4 fF.
 
 Inside the macro, the slice boundary has its own budget: the spine side of
-every crossing takes 300 ps, and the slice assumes a source latency of 150 ps
-at its clock pin in all four placed positions.
+every crossing takes 300 ps, and the slice assumes a source latency of 225 ps
+at its clock pin at SS, which each of the four placed pins meets within
+10 ps (``make flat-timing`` holds each pin to it).
 
 Test
 ----

@@ -432,8 +432,8 @@ pulse is raised and cleared on a running clock.
 
    * - segment
      - budget
-   * - ``core_clk`` port to a slice clock pin
-     - 150 ps
+      * - ``core_clk`` port to a slice clock pin
+     - 225 ps, within 10 ps at each of the four pins
    * - slice clock pin to its sinks, root gate included
      - 300 ps
    * - port to any flop or SRAM clock pin, flat
@@ -457,9 +457,11 @@ Every slice port is registered on the slice side, and every spine port toward
 a slice on the spine side. Each crossing is therefore one register-to-register
 path across the boundary, and the slice budget gives the spine side 300 ps of
 it (input and output delays of 300 ps at the slice) and assumes a source
-latency of 150 ps at the slice's clock pin. The same budget holds in all four
-placed positions, because the mirrored slices show the same pins to the spine
-at the same heights and the H tree gives each pin the same latency.
+latency of 225 ps at the slice's clock pin, which each placed pin meets
+within 10 ps at SS. The same budget holds in all four placed positions,
+because the mirrored slices show the same pins to the spine at the same
+heights, and the H tree's arms are equal and each pin is padded to the
+latest one.
 
 Floorplan
 ---------

@@ -136,7 +136,7 @@ flat-timing:
 	@status=0; \
 	for corner in ss ff; do \
 	  libs="$(LIBS_SLOW)"; [ $$corner = ff ] && libs="$(LIBS_FAST)"; \
-	  CORNER=$$corner LIBS="$$libs" OUT_DIR=$(FLAT_DIR) SDC=$(TOP_SDC) \
+	  CORNER=$$corner LIBS="$$libs" OUT_DIR=$(FLAT_DIR) SDC=$(TOP_SDC) SLICE_SDC=$(SLICE_SDC) \
 	    SLICE_NETLIST=$(SLICE_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST) \
 	    SLICE_SPEF=$(SLICE_SPEF) TOP_SPEF=$(TOP_SPEF) \
 	    sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \

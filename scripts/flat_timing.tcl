@@ -3,7 +3,7 @@ set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 
-foreach variable {LIBS SLICE_NETLIST TOP_NETLIST SLICE_SPEF TOP_SPEF SDC} {
+foreach variable {LIBS SLICE_NETLIST TOP_NETLIST SLICE_SPEF TOP_SPEF SDC SLICE_SDC} {
   foreach path $::env($variable) {
     if {![file exists $path]} {
       puts "FAIL flat_timing: $variable names $path, which does not exist"
@@ -205,6 +205,46 @@ if {[llength $slice_low] == [llength $slices] && [dict exists $arrivals spine]} 
 } else {
   window_check flat_slice_alignment 0 "not every slice and the spine have sinks"
 }
+
+# SLICE PIN LATENCY
+# The slice's budget states the latency from the core_clk port to the slice's
+# clock pin at SS, with a tolerance, in the slice SDC. Each of the four placed
+# pins is held to it. A slice pin is a hierarchical pin here, which carries no
+# timing, so its arrival is read at the cells inside the slice that its net
+# reaches first: the earliest late arrival among them.
+if {$corner eq "ss"} {
+  set handle [open $::env(SLICE_SDC)]
+  set slice_sdc [read $handle]
+  close $handle
+  if {![regexp -line {^set slice_pin_latency_ps ([0-9.]+)$} $slice_sdc -> budget]
+      || ![regexp -line {^set slice_pin_tolerance_ps ([0-9.]+)$} $slice_sdc -> tolerance]} {
+    window_check flat_slice_pin_latency 0 "no slice_pin_latency_ps or slice_pin_tolerance_ps in $::env(SLICE_SDC)"
+  } else {
+    foreach slice $slices {
+      set loads {}
+      foreach pin [get_pins -quiet -of_objects [get_nets -quiet $slice/core_clk]] {
+        if {[$pin is_hierarchical] || ![$pin is_load]} continue
+        lappend loads $pin
+      }
+      set times {}
+      foreach pin $loads {
+        set time [late_arrival $pin]
+        if {$time ne ""} {
+          lappend times [expr {$time * 1e12}]
+        }
+      }
+      if {![llength $times]} {
+        window_check flat_slice_pin_latency 0 "$slice/core_clk reaches no timed cell inside the slice"
+        continue
+      }
+      set time [tcl::mathfunc::min {*}$times]
+      window_check flat_slice_pin_latency [expr {abs($time - $budget) <= $tolerance}] \
+        [format "%s clock pin at %.1f ps (%d cells on its net), budget %s ps within %s ps" \
+          $slice $time [llength $times] $budget $tolerance]
+    }
+  }
+}
+
 if {$verdict eq "PASS" && $open} {
   set verdict OPEN
 }

@@ -153,6 +153,12 @@ grep -q 'setup 400' "$work/flat_bad.sdc" || { echo "faults: FAIL, no setup uncer
 expect flat_timing 'FAIL' \
   make --no-print-directory flat-timing FLAT_DIR="$work/flat" TOP_SDC="$work/flat_bad.sdc"
 
+# The slice SDC with its former 150 ps of pin latency in place of the budget.
+sed 's/^set slice_pin_latency_ps .*/set slice_pin_latency_ps 150/' constraints/rde_slice_func.sdc > "$work/slice_bad.sdc"
+grep -q 'slice_pin_latency_ps 150' "$work/slice_bad.sdc" || { echo "faults: FAIL, no pin latency in the slice SDC"; exit 1; }
+expect flat_slice_pin_latency 'FAIL flat_slice_pin_latency' \
+  make --no-print-directory flat-timing FLAT_DIR="$work/flat_pin" SLICE_SDC="$work/slice_bad.sdc"
+
 # IDLE POWER
 # The check's judgement on reports where the idle run draws 40% of full load.
 for run in signoff_power_full:30.0:10.0 signoff_power_idle:14.0:10.0 \
