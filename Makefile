@@ -9,22 +9,40 @@ all: slice $(if $(wildcard flow/top.mk),top)
 
 # HAND-OFF VIEWS
 # The top's timing views come from the same one-corner-per-session script as
-# the slice's, with the slice's own view at each corner.
+# the slice's, with the slice's own view at each corner, in two sets: the
+# function set from the function SDC (scan_en held at 0), and the shift set
+# from the shift SDC (scan_en held at 1), which alone gives the scan ports
+# their arcs and checks. Each set's stamp holds the settings that its views
+# are written under.
 HANDOFF := $(BUILD)/handoff
 TOP_VIEWS := $(TOP_DIR)/views
+VIEW_CORNERS := ss tt ff
+TOP_FUNC_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).lib)
+TOP_SHIFT_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/$(TOP)_shift_$(corner).lib)
+TOP_VIEW_ENV = DESIGN=$(TOP) FLOW_DIR=flow REPORT_DIR=$(TOP_DIR)/reports IN=$(TOP_FINAL_ODB) \
+  LIBS_SLOW="$(LIBS_SLOW) $(SLICE_LIB_SS)" LIBS_TYPICAL="$(LIBS_TYPICAL) $(SLICE_LIB_TT)" \
+  LIBS_FAST="$(LIBS_FAST) $(SLICE_LIB_FF)"
+TOP_FUNC_VIEW_ENV = $(TOP_VIEW_ENV) VIEW_SET=$(TOP) SDC=$(TOP_SDC)
+TOP_SHIFT_VIEW_ENV = $(TOP_VIEW_ENV) VIEW_SET=$(TOP)_shift SDC=constraints/$(TOP)_shift.sdc
+TOP_VIEW_INPUTS = $(TOP_FINAL_ODB) flow/slice_views.tcl flow/open.tcl $(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF)
 
 $(TOP_DIR)/views.inputs: $(TOP_FINAL_ODB) $(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF) FORCE
-	$(call stamp,$(TOP_FINAL_ODB) $(TOP_SDC) flow/slice_views.tcl $(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF),$(TOP_STAMP) $(LIBS_TYPICAL))
+	$(call stamp,$(TOP_VIEW_INPUTS) $(TOP_SDC),$(TOP_FUNC_VIEW_ENV) $(LIBS_TYPICAL))
 
-$(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_DIR)/views.inputs
+$(TOP_DIR)/views_shift.inputs: $(TOP_FINAL_ODB) $(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF) FORCE
+	$(call stamp,$(TOP_VIEW_INPUTS) constraints/$(TOP)_shift.sdc,$(TOP_SHIFT_VIEW_ENV) $(LIBS_TYPICAL))
+
+$(TOP_FUNC_LIBS): $(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_DIR)/views.inputs
 	@mkdir -p $(TOP_VIEWS) $(TOP_DIR)/logs
-	DESIGN=$(TOP) FLOW_DIR=flow REPORT_DIR=$(TOP_DIR)/reports SDC=$(TOP_SDC) CORNER=$* \
-	  LIBS_SLOW="$(LIBS_SLOW) $(SLICE_LIB_SS)" LIBS_TYPICAL="$(LIBS_TYPICAL) $(SLICE_LIB_TT)" \
-	  LIBS_FAST="$(LIBS_FAST) $(SLICE_LIB_FF)" IN=$(TOP_FINAL_ODB) OUT=$@ \
-	  $(OPENROAD) flow/slice_views.tcl > $(TOP_DIR)/logs/views_$*.log 2>&1 \
+	$(TOP_FUNC_VIEW_ENV) CORNER=$* OUT=$@ $(OPENROAD) flow/slice_views.tcl > $(TOP_DIR)/logs/views_$*.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/views_$*.log; exit 1; }
 
-handoff: all $(TOP_VIEWS)/$(TOP)_ss.lib $(TOP_VIEWS)/$(TOP)_tt.lib $(TOP_VIEWS)/$(TOP)_ff.lib
+$(TOP_SHIFT_LIBS): $(TOP_VIEWS)/$(TOP)_shift_%.lib: $(TOP_DIR)/views_shift.inputs
+	@mkdir -p $(TOP_VIEWS) $(TOP_DIR)/logs
+	$(TOP_SHIFT_VIEW_ENV) CORNER=$* OUT=$@ $(OPENROAD) flow/slice_views.tcl > $(TOP_DIR)/logs/views_shift_$*.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/views_shift_$*.log; exit 1; }
+
+handoff: all $(TOP_FUNC_LIBS) $(TOP_SHIFT_LIBS)
 	@mkdir -p $(HANDOFF)
 	cp $(TOP_GDS) $(HANDOFF)/$(TOP).gds
 	cp $(SLICE_GDS) $(HANDOFF)/$(SLICE).gds
@@ -43,7 +61,7 @@ handoff: all $(TOP_VIEWS)/$(TOP)_ss.lib $(TOP_VIEWS)/$(TOP)_tt.lib $(TOP_VIEWS)/
 # own checks. A failing step does not stop the later ones, so one run lists
 # every miss; the target fails if any step failed.
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS := reset4 reset-tree wb-latency gating scan-shift vt-share hold-share idle-power check-floorplan slice-window flat-timing
+OWN_CHECKS := reset4 reset-tree view-arcs wb-latency gating scan-shift vt-share hold-share idle-power check-floorplan slice-window flat-timing
 
 signoff: handoff
 	@status=0; \

@@ -20,8 +20,16 @@ Views
      - ``rde_top.gds``, ``rde_slice.gds``
    * - abstract
      - ``rde_top.lef``, ``rde_slice.lef``
-   * - timing
-     - ``rde_top_<corner>.lib``, ``rde_slice_<corner>.lib`` for SS, TT and FF
+      * - timing, function
+     - ``rde_top_<corner>.lib``, ``rde_slice_<corner>.lib`` for SS, TT and FF;
+       the top's written from ``rde_top_func.sdc`` (``scan_en`` at 0, so its
+       scan ports carry no arcs), the slice's with ``scan_en`` free
+   * - timing, shift
+     - ``rde_top_shift_<corner>.lib`` for SS, TT and FF, written from
+       ``rde_top_shift.sdc`` (``scan_en`` at 1): ``scan_out[i]`` timed from
+       ``core_clk``, ``scan_in[i]`` with setup and hold checks
+       (``make view-arcs``). ``scan_en`` is held by case analysis in both
+       sets, so neither gives it an arc
    * - netlist
      - ``rde_top.v``, ``rde_slice.v``
    * - parasitics

@@ -29,7 +29,7 @@ CHECK_FLOORPLAN_LEVELS ?= slice top
 VT_LIMIT_PCT := 32
 HOLD_LIMIT_PCT := 10
 
-.PHONY: reset4 reset-tree wb-latency gating scan-shift vt-share hold-share idle-power check-floorplan maps faults slice-window
+.PHONY: reset4 reset-tree view-arcs wb-latency gating scan-shift vt-share hold-share idle-power check-floorplan maps faults slice-window
 
 reset4:
 	scripts/reset4.sh $(CHECKS_BUILD)/reset4 $(TOP_SYNTH) $(SLICE_SYNTH) $(RESET4_NETLISTS)
@@ -48,6 +48,14 @@ reset-tree:
 	else \
 	  echo "reset_tree: branches NOT RUN, missing $(TOP_FINAL_NETLIST)"; \
 	fi
+
+# SCAN PORTS IN THE TOP'S VIEWS
+# Every scan_out[i] with an arc from core_clk, and every scan_in[i] with a
+# setup and a hold check, in each view of the shift set.
+SCAN_CHAINS_TOP := 8
+
+view-arcs:
+	python3 scripts/view_arcs.py --chains $(SCAN_CHAINS_TOP) $(TOP_SHIFT_LIBS)
 
 wb-latency:
 	scripts/wb_latency.sh $(CHECKS_BUILD)/wb_latency

@@ -3,6 +3,10 @@ source $::env(FLOW_DIR)/open.tcl
 set corner $::env(CORNER)
 set view_dir [file dirname $::env(OUT)]
 set final [file rootname $::env(IN)]
+# A level writes one set of views for each mode whose timing the chip needs;
+# the set's name heads each library's name. The abstract, netlist and
+# parasitics go with the set named after the design.
+set view_set [expr {[info exists ::env(VIEW_SET)] ? $::env(VIEW_SET) : $::env(DESIGN)}]
 
 # LIBRARIES
 # One corner per session: with several loaded, every view would take the
@@ -18,7 +22,7 @@ read_spef $final.spef
 # write_timing_model counts the input driver into every arc, so the views
 # are written from a copy of the SDC without set_driving_cell. The source
 # latency is left to the top, which times the slice where it stands.
-set sdc_copy $view_dir/$::env(DESIGN)_views_$corner.sdc
+set sdc_copy $view_dir/${view_set}_views_$corner.sdc
 set input [open $::env(SDC)]
 set output [open $sdc_copy w]
 foreach line [split [read $input] "\n"] {
@@ -33,8 +37,8 @@ source $sdc_copy
 set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
-write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $::env(OUT)
-if {$corner eq "tt"} {
+write_timing_model -library_name ${view_set}_$corner -cell_name $::env(DESIGN) $::env(OUT)
+if {$corner eq "tt" && $view_set eq $::env(DESIGN)} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN).lef
   file copy -force $final.v $view_dir/$::env(DESIGN).v
   file copy -force $final.spef $view_dir/$::env(DESIGN).spef

@@ -123,6 +123,15 @@ PYTHON
 expect reset_tree 'reset_tree: FAIL .* drives rst_n of u_slice0 and u_slice1' \
   python3 scripts/reset_tree.py --branches "$work/reset_tree_bad.v"
 
+# SCAN PORTS IN THE TOP'S VIEWS
+# The function set, written with scan_en held at 0, in place of the shift set.
+func_views=()
+for corner in ss tt ff; do
+  func_views+=("${TOP_VIEWS:-build/rde_top/views}/rde_top_$corner.lib")
+done
+expect view_arcs 'view_arcs: FAIL .*scan_out\[0\] has no arc from core_clk' \
+  python3 scripts/view_arcs.py --chains 8 "${func_views[@]}"
+
 # WRITE-BACK (RTL)
 patched_tree "$work/wb_tree" tests/wb_latency/fault_lost_row_write.patch
 expect wb_latency 'FAIL' \
