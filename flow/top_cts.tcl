@@ -458,19 +458,80 @@ proc pad {net_name pins goal cell} {
     $net_name [llength $pins] $before [mean_arrival $pins] $added]
 }
 
-# Slice pins first, on their branch nets. The slice pin is a heavy load, so its chain uses BUFx8, where a
-# BUFx2 alone added 190 ps. A BUFx8 there adds about 27 ps, so a pin less than half of that ahead of the
-# latest slice pin keeps its place.
+# Slice pins first, on their branch nets, each to the latest slice pin. The
+# slice pin is a heavy load: a BUFx2 alone added 190 ps there and a BUFx8
+# about 27 ps, and whole BUFx8 steps left the south pins 13 ps past the
+# north ones in top run 15 (runs/clean-03-make-signoff). Each buffer is
+# chosen from several sizes: every size is tried at the branch buffer's
+# output and taken out again, and the one that lands the pin nearest the
+# latest is kept, as long as it brings the pin nearer. A pin within 3 ps of
+# the latest keeps its place.
+proc split_branch {net master_name name} {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  set buffer_net [odb::dbNet_create $block ${name}_y]
+  $buffer_net setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  estimate_parasitics -placement
+  return $buffer
+}
+
+proc join_branch {buffer} {
+  set net [[$buffer findITerm A] getNet]
+  set buffer_net [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  foreach iterm [$buffer_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbNet_destroy $buffer_net
+  estimate_parasitics -placement
+}
+
 set latest_slice 0.0
 foreach pin $slice_pins {
   set latest_slice [expr {max($latest_slice, [mean_arrival [list $pin]])}]
 }
+set pin_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set pin_delays 0
 foreach name $slices {
-  set branch_net [[[[ord::get_db_block] findInst clk_branch[string index $name end]] findITerm Y] getNet]
+  set index [string index $name end]
   set pin [sta::find_pin $name/core_clk]
-  if {[mean_arrival [list $pin]] < $latest_slice - 14.0} {
-    pad [$branch_net getName] [list $pin] $latest_slice BUFx8_ASAP7_75t_L
+  set before [mean_arrival [list $pin]]
+  set net [[[[ord::get_db_block] findInst clk_branch$index] findITerm Y] getNet]
+  set added {}
+  while {[llength $added] < 4} {
+    set error [expr {$latest_slice - [mean_arrival [list $pin]]}]
+    if {$error <= 3.0} break
+    set best ""
+    set best_error $error
+    foreach cell $pin_cells {
+      set buffer [split_branch $net $cell clk_pin_delay_$pin_delays]
+      set trial_error [expr {abs($latest_slice - [mean_arrival [list $pin]])}]
+      join_branch $buffer
+      if {$trial_error < $best_error} {
+        set best $cell
+        set best_error $trial_error
+      }
+    }
+    if {$best eq ""} break
+    set buffer [split_branch $net $best clk_pin_delay_$pin_delays]
+    incr pin_delays
+    lappend added $best
+    set net [[$buffer findITerm Y] getNet]
   }
+  puts [format "cts: %s pin from %.1f to %.1f ps (latest %.1f ps) with %s" $name $before \
+    [mean_arrival [list $pin]] $latest_slice [expr {[llength $added] ? [join $added ", "] : "no buffer"}]]
 }
 
 # Then every group of registers, to the slices' mean insertion or the latest group as built.
