@@ -11,9 +11,9 @@ all: slice $(if $(wildcard flow/top.mk),top)
 # The top's timing views come from the same one-corner-per-session script as
 # the slice's, with the slice's own view at each corner, in two sets: the
 # function set from the function SDC (scan_en held at 0), and the shift set
-# from the shift SDC (scan_en held at 1), which alone gives the scan ports
-# their arcs and checks. Each set's stamp holds the settings that its views
-# are written under.
+# from the shift SDC with scan_en left free (flow/slice_views.tcl says why),
+# which alone gives the scan ports their arcs and checks. Each set's stamp
+# holds the settings that its views are written under.
 HANDOFF := $(BUILD)/handoff
 TOP_VIEWS := $(TOP_DIR)/views
 VIEW_CORNERS := ss tt ff
@@ -23,7 +23,7 @@ TOP_VIEW_ENV = DESIGN=$(TOP) FLOW_DIR=flow REPORT_DIR=$(TOP_DIR)/reports IN=$(TO
   LIBS_SLOW="$(LIBS_SLOW) $(SLICE_LIB_SS)" LIBS_TYPICAL="$(LIBS_TYPICAL) $(SLICE_LIB_TT)" \
   LIBS_FAST="$(LIBS_FAST) $(SLICE_LIB_FF)"
 TOP_FUNC_VIEW_ENV = $(TOP_VIEW_ENV) VIEW_SET=$(TOP) SDC=$(TOP_SDC)
-TOP_SHIFT_VIEW_ENV = $(TOP_VIEW_ENV) VIEW_SET=$(TOP)_shift SDC=constraints/$(TOP)_shift.sdc
+TOP_SHIFT_VIEW_ENV = $(TOP_VIEW_ENV) VIEW_SET=$(TOP)_shift SDC=constraints/$(TOP)_shift.sdc FREE_PORTS=scan_en
 TOP_VIEW_INPUTS = $(TOP_FINAL_ODB) flow/slice_views.tcl flow/open.tcl $(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF)
 
 $(TOP_DIR)/views.inputs: $(TOP_FINAL_ODB) $(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF) FORCE

@@ -26,10 +26,10 @@ Views
        scan ports carry no arcs), the slice's with ``scan_en`` free
    * - timing, shift
      - ``rde_top_shift_<corner>.lib`` for SS, TT and FF, written from
-       ``rde_top_shift.sdc`` (``scan_en`` at 1): ``scan_out[i]`` timed from
-       ``core_clk``, ``scan_in[i]`` with setup and hold checks
-       (``make view-arcs``). ``scan_en`` is held by case analysis in both
-       sets, so neither gives it an arc
+       ``rde_top_shift.sdc`` with ``scan_en`` left free, since OpenSTA passes
+       no clock edge through a clock gate whose test enable is held at 1:
+       ``scan_out[i]`` timed from ``core_clk``, ``scan_in[i]`` and
+       ``scan_en`` with setup and hold checks (``make view-arcs``)
    * - netlist
      - ``rde_top.v``, ``rde_slice.v``
    * - parasitics

@@ -25,8 +25,20 @@ read_spef $final.spef
 set sdc_copy $view_dir/${view_set}_views_$corner.sdc
 set input [open $::env(SDC)]
 set output [open $sdc_copy w]
+# A port named in FREE_PORTS loses its case analysis in the copy. In OpenSTA
+# a clock gate whose test enable is held at 1 passes no rising edge, so with
+# scan_en held at 1 the scan inputs that enter behind the spine's clock gates
+# got no setup or hold check in the shift set; with scan_en free the gates
+# pass the clock and every scan path is timed.
+set free_ports [expr {[info exists ::env(FREE_PORTS)] ? $::env(FREE_PORTS) : ""}]
 foreach line [split [read $input] "\n"] {
-  if {![string match "set_driving_cell*" [string trim $line]]} {
+  set held 0
+  foreach port $free_ports {
+    if {[string match "set_case_analysis * \\\[get_ports $port\\\]" [string trim $line]]} {
+      set held 1
+    }
+  }
+  if {![string match "set_driving_cell*" [string trim $line]] && !$held} {
     puts $output $line
   }
 }
