@@ -3,26 +3,29 @@ Own checks on bad inputs
 
 Each of the project's own checks was run once on a deliberately broken input
 by ``make faults`` (``scripts/faults/run_faults.sh``), on the databases and
-netlists of the clean rebuild of slice run 9 and top run 11. A case passes
-only when the check fails and prints the expected miss. All fifteen were
-caught::
+netlists of clean rebuild 4 (slice run 11, top run 16, commit ``7f30614``).
+A case passes only when the check fails and prints the expected miss. All
+eighteen were caught::
 
   fault check_floorplan_orientation: caught (FAIL  orientation u_bank0_ram0: is R0, wanted MY)
-  fault check_floorplan_density: caught (FAIL  density channel 0: 197.9% (1274.7 um2 cells in 644.2 um2), wanted 70 at most)
-  fault check_floorplan_utilization: caught (FAIL  utilization: 47.60% (2080.3 um2 cells, 13148.3 um2 core, 8778.0 um2 macros), wanted 54 +- 1)
-  fault slice_window: caught (clock_window: FAIL, window 79.3 ps, limit 60 ps)
-  fault hold_share: caught (hold_share rde_slice: 3740 hold buffers, 428.9 of 2912.0 um2 cell area, 14.73% (limit 10%) FAIL)
-  fault vt_share: caught (slvt_share rde_slice: 11536 of 20481 cells SLVT, 56.33% (limit 32%) FAIL)
-  fault scan_shift: caught (scan_shift: FAIL at 2700.0 ns: chain 4: scan_out is x at bit 1)
+  fault check_floorplan_density: caught (FAIL  density channel 0: 197.7% (1273.9 um2 cells in 644.2 um2), wanted 70 at most)
+  fault check_floorplan_utilization: caught (FAIL  utilization: 47.63% (2081.4 um2 cells, 13148.3 um2 core, 8778.0 um2 macros), wanted 54 +- 1)
+  fault slice_window: caught (clock_window: FAIL, window 101.6 ps, limit 60 ps)
+  fault hold_share: caught (hold_share rde_slice: 3577 hold buffers, 417.0 of 2897.9 um2 cell area, 14.39% (limit 10%) FAIL)
+  fault vt_share: caught (slvt_share rde_slice: 11329 of 20299 cells SLVT, 55.81% (limit 32%) FAIL)
+  fault scan_shift: caught (scan_shift: FAIL at 2720.0 ns: chain 4: scan_out is x at bit 3)
   fault reset4: caught (reset4_gates: FAIL (log .../reset4_work/reset4_gates.log))
+  fault reset_tree: caught (reset_tree: FAIL u_reset.g_slice[0].slice_q$_DFF_P_ drives rst_n of u_slice0 and u_slice1)
+  fault view_arcs: caught (view_arcs: FAIL build/rde_top/views/rde_top_ss.lib: scan_out[0] has no arc from core_clk)
   fault wb_latency: caught (wb_latency: FAIL at 273.000 ns: slot 10: bank 0 macro 0 half 0 not written within 20 cycles)
   fault wb_latency_row_pair_swap: caught (wb_latency: FAIL at 313.040 ns: slot 44: row 44 element 0 holds sum -1 and vote -1, expected 1)
   fault gating_slice_gate_open: caught (gating: FAIL, open while quiet: u_slice0.u_root_gate u_slice1.u_root_gate u_slice2.u_root_gate u_slice3.u_root_gate)
   fault gating_egress_gate_stuck: caught (gating: FAIL, open while quiet: u_egress.u_clock_gate)
   fault gating_egress_gate_busy: caught (gating: FAIL, open while quiet: u_egress.u_clock_gate)
   fault flat_timing: caught (FAIL flat_timing ss)
+  fault flat_slice_pin_latency: caught (FAIL flat_slice_pin_latency: u_slice0 clock pin at 221.8 ps (2 cells on its net), budget 150 ps within 10 ps)
   fault idle_power: caught (idle_power: FAIL, standard-cell idle power is 36.00% of full load, limit 15%)
-  faults: 15 caught, 0 missed
+  faults: 18 caught, 0 missed
 
 .. list-table::
    :header-rows: 1
@@ -37,18 +40,17 @@ caught::
        the placed slice (``crowd_channel.tcl``)
    * - ``make check-floorplan``, utilization
      - every eighth standard cell removed from a copy of the placed slice, as
-       a synthesis that lost logic would (``drop_cells.tcl``, 2,274 cells)
+       a synthesis that lost logic would (``drop_cells.tcl``)
    * - ``make slice-window``
-     - the first leaf clock buffer in the routed slice's netlist,
-       ``clkbuf_leaf_0_gated_clk``, made a weak delay cell with the same pins
-       (HB1xp67) in a copy of the netlist; its flops land 27 ps after the
-       latest sink
+     - the first leaf clock buffer in the routed slice's netlist made a weak
+       delay cell with the same pins (HB1xp67) in a copy of the netlist; its
+       flops land after the latest sink
    * - ``make hold-share``
      - a buffer named as hold repair names them in front of 2,143 flop inputs
        of a copy of the final slice (``hold_buffers.tcl``)
    * - ``make vt-share``
      - every second RVT or LVT cell of a copy of the final slice swapped to
-       its SLVT twin (``slvt_swap.tcl``, 19,781 cells)
+       its SLVT twin (``slvt_swap.tcl``)
    * - ``make scan-shift``
      - the scan enable of one scan flop left open in a copy of the final
        slice and its netlist (``scan_enable_cut.tcl``)
@@ -72,7 +74,20 @@ caught::
        the sign-off benches.
    * - ``make flat-timing``
      - the top's function SDC with 400 ps of setup uncertainty in place of
-       25 ps; setup WNS read -361.2 ps at SS and -171.7 ps at FF
+       25 ps; setup WNS read -374.5 ps at SS and -164.8 ps at FF
+   * - ``make reset-tree``
+     - slice 1's ``rst_n`` moved onto slice 0's reset net in a copy of the
+       routed top's netlist, so one register drives two slices. The check
+       also failed on the real synthesized top of commit ``f7c07de``
+       (``runs/clean-04-reset-budget-views``)
+   * - ``make view-arcs``
+     - the top's function set of views in place of the shift set: written
+       with ``scan_en`` held at 0, no ``scan_out`` has an arc. The check also
+       failed on the real first shift set of top run 16, written with
+       ``scan_en`` held at 1
+   * - ``make flat-timing``, slice pin latency
+     - the slice SDC with its former 150 ps in place of the 225 ps budget;
+       all four pins fail
    * - ``make idle-power``
      - reports in which the idle run draws 40% of full load at the top and
        the slice (the script's judgement only; the power runs themselves are

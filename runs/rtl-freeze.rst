@@ -29,3 +29,25 @@ outline that the placed cells call for, 139.266 by 98.850 um (narrower
 channels and control band, same macro row), once the slice's clock tree met
 its window on it (``slice-09-outline``); the top follows at 321.6 by
 208.9 um. The RTL did not change.
+
+Changes after the freeze
+------------------------
+
+Commit ``80910a1`` changes ``rtl/top/rde_reset.sv`` alone. Its five reset
+distribution registers (one per slice, one for the spine, as the
+specification's Reset section asks) carried no keep attribute, so the merge
+of equal cells folded them into one register that drove all four slices and
+the spine. ``make reset-tree`` on the synthesized top of commit ``f7c07de``::
+
+  reset_tree: 1 distribution registers in u_reset: u_reset.slice_rst_n[0]$_DFF_P_
+  reset_tree: FAIL 1 distribution registers in u_reset, expected 5
+  reset_tree: FAIL u_reset.slice_rst_n[0]$_DFF_P_ drives rst_n of u_slice0 and u_slice1 and u_slice2 and u_slice3
+  reset_tree: FAIL 0 distribution registers drive no slice, expected one for the spine
+
+and on that of ``80910a1``, with each register a kept scalar::
+
+  reset_tree: 5 distribution registers in u_reset: u_reset.g_slice[0].slice_q$_DFF_P_, ...
+  reset_tree: pass build/rde_top/synth.v: one register per slice and one for the spine
+
+The slice's RTL did not change, and the levels are built from ``80910a1``
+on.

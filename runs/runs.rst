@@ -334,6 +334,24 @@ are estimates, because those models have typical timing only.
      - 0
      - 3,661
      - clean-03-make-signoff
+   * - slice 11: clean rebuild 4 (commit ``e234937``, slice pin latency 225 ps in the SDC)
+     - final, GDS, views, sign-off (pass), own checks (pass)
+     - +0.5 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 0
+     - 0
+     - 2,585
+     - clean-04-reset-budget-views
+   * - top 16: clean rebuild 4 on slice 11 (commit ``7f30614``: per-slice resets, slice pin step, shift views)
+     - final, GDS, views, sign-off (pass), flat timing (spine window missed at SS), own checks
+     - 0.0 (sign-off; +5.2 at flops), +0.5 (flat, in slice 3)
+     - 0
+     - +8.7 (sign-off), +6.4 (flat)
+     - 0
+     - 0
+     - 3,674
+     - clean-04-reset-budget-views
 
 The main sign-off figures of each level are kept in ``signoff.csv``, which
 ``signoff run --record`` writes and the sign-off's record check compares.

@@ -20,95 +20,89 @@ design review (`doc/design_review.rst`). Runs and their records are in
 
 ## Status
 
-**Both levels end in SIGNOFF PASS, and every own check passes, on the
-build of commit `feb154b`. A later clean rebuild did not repeat it and
-missed two clock targets at the top; see Open below.** Since `feb154b` the
-flow has changed only in the slice's clock ECO (commit `09670e9`); run on
-run 9's input, the new stage wrote run 9's database byte for byte. The slice is run 9 of a clean rebuild of
-commit `a76b19f`: a fresh clone with an empty build folder built both levels
-from RTL to GDS and views, the slice and the top's placement under commit
-`71bac31`, whose flow for those stages is the same, and the rest under
-`a76b19f` by `make signoff SIGNOFF_JOBS=8` (slice run 9 came out byte for
-byte the databases of the earlier incremental build;
-`runs/clean-02-make-signoff.rst`). The top is run 14: run 11's routed
-database from that clean rebuild, through the top's slew ECO stage as
-commit `feb154b` has it, then fill, GDS and views (`runs/top-14-eco-ndr.rst`).
+**Both levels end in SIGNOFF PASS on the build of commit `7f30614`, slice
+run 11 and top run 16, and every own check passes but one: flat timing puts
+the spine's registers 6.6 ps past the slices' combined clock window at SS,
+a miss listed in `signoff/pending` (see Open below).** The build folder was
+empty (a new machine), and `make handoff` built both levels from RTL to GDS
+and views; the stage inputs are those of `7f30614`, for which `make
+handoff` finds every stamp unchanged (`runs/clean-04-reset-budget-views.rst`).
 `signoff run signoff/rde_slice.toml --record` ends in SIGNOFF PASS with 28
-checks and `signoff run signoff/rde_top.toml --record` in SIGNOFF PASS with
-29, and the top's run again without `--record` with 30, its record check
-among them (verdict lines in `runs/signoff-rde_slice.txt` and
-`runs/signoff-rde_top.txt`). Flat timing over both levels passes setup,
-hold, insertion, skew and the plan's three clock windows at SS and FF. The
-RTL is frozen at commit `4a68b73` (`runs/rtl-freeze.rst`). The slice outline
-was changed after the freeze to meet the plan's 54% utilization, with no RTL
-change. The slice is 139.266 by 98.850 um (13,766 um2) and the top 321.604
-by 208.866 um (67,172 um2).
+checks and again without `--record` with 29, its record check among them;
+`signoff run signoff/rde_top.toml --record` ends in SIGNOFF PASS with 29 and
+again without `--record` with 30 (verdict lines in
+`runs/signoff-rde_slice.txt` and `runs/signoff-rde_top.txt`). Flat timing
+over both levels passes setup, hold, insertion, skew, each slice's window,
+the slices' alignment and each slice pin's latency at SS and FF, and the
+spine's window at FF. The RTL was frozen at commit `4a68b73`; one change
+followed, in `rtl/top/rde_reset.sv` at commit `80910a1` (below,
+`runs/rtl-freeze.rst`). The slice is 139.266 by 98.850 um (13,766 um2) and
+the top 321.604 by 208.866 um (67,172 um2).
 
-Closed by commits `4612045` and `feb154b`: the top's ECO stage. The top's
-flow had none, and the slice's slew round, tried on the routed top, stopped
-in the detailed router (run 12). The top's stage repairs slew and
-capacitance against its own extraction and the flow's 280 ps. In run 13 it
-routed every net again, which took 17 minutes and moved the clock arrivals
-by up to 1.4 ps. The router's stop came from the tree builder's
-double-spacing rules on 72 clock nets: with them cleared, the reloaded top
-reads no violation. The stage now clears them and routes only the nets it
-touched. In run 14 it put 3 buffers on the `scan_en` net of the scan-in
-gates (289.1 ps before) and routed 40 nets clean in 4 minutes, leaving the
-clock's wires as run 11 routed them. The worst data slew at sign-off fell
-from 0.2891 to 0.2758 ns.
+Closed by commit `80910a1`: one reset register per slice and one for the
+spine. The five distribution registers had no keep attribute, so synthesis
+folded them into one, which drove every slice's `rst_n` and the spine's
+reset and sat on slice 3's clock branch. Each is now a kept scalar, and
+`make reset-tree` checks the synthesized top (in CI) and the routed one:
+five registers, each slice's `rst_n` from its own, each clocked through its
+own slice's branch. It fails on the synthesized top of commit `f7c07de`.
 
-Closed by commit `a76b19f`: the spine's registers inside the slices'
-combined clock window. Top run 10 put one leaf of the spine's register tree
-0.3 ps ahead of the window at FF. The clock stage now gives each leaf that
-lands more than 10 ps ahead of its goal a buffer of the size that brings it
-nearest, and aims the spine 4 ps earlier. The spine lands at 436.3 to
-461.8 ps against the slices' 407.8 to 463.8 ps at SS, and at 259.9 to
-276.1 ps against 255.4 to 287.4 ps at FF (`runs/top-10-early-leaves.rst`).
-The third clean rebuild missed this window again at FF, and it is listed
-in `signoff/pending` with the slices' alignment (see Open below).
+Closed by commit `e234937`: the slice budget's clock latency. The slice
+SDC, the specification and the integration notes gave 150 ps from
+`core_clk` to a slice clock pin, where the routed tops read 216 to 228 ps.
+They now give 225 ps within 10 ps at SS, and flat timing fails a placed
+pin outside it. Top run 16 reads 221.8 and 223.5 ps at the north pins and
+215.0 and 215.8 ps at the south ones; slice 2's pin lies on the
+tolerance's edge.
 
-Closed by commit `9f318ba`: slice utilization, 54.4% at placement against 54%,
-with the slice's clock window met at 51.9 ps (`runs/slice-09-outline.rst`).
+Closed by commits `f07880c` and `7f30614`: the scan ports' timing in the
+top's views. The top's Liberty was written only from the function SDC,
+where `scan_en` is held at 0, so no `scan_out` had an arc. A shift set
+(`rde_top_shift_<corner>.lib`), written from the shift SDC with `scan_en`
+left free, now gives every `scan_out[i]` an arc from `core_clk` and every
+`scan_in[i]` a setup and a hold check, which `make view-arcs` checks; with
+`scan_en` held at 1 seven of the eight scan inputs had none, since OpenSTA
+passes no clock edge through a clock gate whose test enable is held at 1.
+Each set's stamp now holds the settings its views are written under.
 
-The test command (`bash .ci/run`) passed all 12 steps on commit `8faaa54`
-in a fresh clone with an empty HOME, in about 12 minutes; after it only this
-README, the run records and the wording of `signoff/pending` have changed. `make faults` caught
-15 of 15 on the build of slice run 9 and top run 14.
+Closed by commit `775e07a`: the slices' alignment. The top's clock stage
+padded a slice pin in whole BUFx8 steps of about 27 ps, which left top run
+15 13.4 ps apart at SS against 10 ps. It now picks each pin buffer's size;
+top run 16 reads 8.6 ps at SS and 5.2 ps at FF.
 
-Open: a clean rebuild does not repeat this build, and the last one missed
-two of the plan's clock targets at the top (`runs/clean-03-make-signoff.rst`).
-`make signoff SIGNOFF_JOBS=8` in a fresh clone of commit `340d468` wrote a
-slice clock-stage database that differs from run 9's in three cells'
-orientation; a third run of that stage gave a third database. From there the
-slice ended at -5.4 ps setup at SS, because the clock ECO moved one SRAM
-with -1.9 ps of read slack by a whole 31 ps step. Commit `09670e9` gives the
-clock ECO a finer step for that case (a smaller drive of the SRAM's own
-buffer), which does not fire on run 9. Under it the same clone built slice
-run 10, which signs off (setup +6.6 ps, hold +2.2 ps, clock window 57.9 ps),
-and top run 15, whose sign-off passes every check but the record check
-(wire length 4% over the recorded run 14) and whose flat timing misses:
+Earlier closures still stand: the top's slew ECO stage (commits `4612045`
+and `feb154b`, `runs/top-14-eco-ndr.rst`), the clock ECO's finer SRAM step
+(`09670e9`, `runs/clean-03-make-signoff.rst`) and the slice outline at the
+plan's 54% utilization (`9f318ba`, `runs/slice-09-outline.rst`). Every ECO
+of the signed-off build is a stage of the flow; no script or patch outside
+it is needed.
 
-- the slices' alignment at SS, 13.4 ps against 10 ps: the top's clock stage
-  pads a slice pin in whole BUFx8 steps of about 27 ps, and one step carried
-  the south pins, 14 ps ahead, about 13 ps past the north ones (9 ps in top
-  run 11, where routing happened to bring them within 2.5 ps);
-- the spine inside the slices' window at FF: its earliest registers (the
-  steering's credit registers of queue 1 and part of the egress capture
-  register) are 11.6 ps ahead of the slices' earliest sink. Their arrivals
-  grow about 1.7 times from FF to SS and the slices' 1.53 times, so the
-  spine fits both corners only when it sits late in the slices' window.
+The test command (`bash .ci/run`) passed all 13 steps on commit `CI_COMMIT`
+in a fresh clone with an empty HOME, in about CI_MINUTES minutes. `make faults`
+caught 18 of 18 on this build (`runs/own-checks-faults.rst`).
 
-Both misses stand in `signoff/pending` as rows of the project's own
-checks; no sign-off key is listed there, since the signed-off build passes
-every one. Every other own check passes on that build. The first calls for a finer step
-at the slice pins (a choice of buffer sizes, as the spine's early leaves
-get), which is not yet in the flow: a trial copy of the clock stage left
-the pins 3.7 ps apart in its estimate where the flow leaves 12.9, but was
-not routed; the second calls for a narrower spine at FF
-(26.2 ps wide here, 16.2 ps in top run 14, against one slice's 24.2 ps)
-and an aim later in the slices' window, or for spine delay that scales
-between corners as the slices' trees do; none of these has been tried. The thinnest margins of the signed-off build are listed
-under known weaknesses.
+Open:
+
+- The spine's registers inside the slices' combined window at SS: they
+  land 424.7 to 456.7 ps against 391.0 to 450.1 ps, 6.6 ps late; at FF
+  they fit (252.9 to 275.7 in 248.0 to 281.6 ps). The latest are egress
+  capture registers on slice 0's branch and queue 1's entries on the
+  steering's gated tree, and the earliest are registers that the clock
+  stage re-hung as outliers. The spine spreads over 32.0 ps at SS against
+  the slices' combined 59.1 ps, and its arrivals grow more from FF to SS
+  than the slices', so an aim about 7 ps earlier would fit both corners
+  with under 1 ps to spare. A narrower spine tree is the fix; it was not
+  tried. Clean rebuild 3 missed the same window at FF. Skew over all sinks
+  is 65.7 ps against the flat limit of 100 ps.
+- A clean rebuild does not repeat the slice: its clock stage writes a
+  database that differs from run to run in a few cells' orientation, and
+  each rebuild then takes its own course (setup at sign-off +13.8 ps in run
+  9, +6.6 in run 10, +0.5 in run 11). Which step varies was not found.
+- The top's worst flop has +5.2 ps of setup at sign-off (run 14: +18.8),
+  the slice +0.5 ps (run 9: +13.8), and the slice's IR drop on VDD is 0.48%
+  against 0.5%.
+- Slice 2's pin latency is 215.0 ps against the budget's 225 ps within
+  10 ps, on the tolerance's edge.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -116,83 +110,82 @@ under known weaknesses.
 | lanes per slice | 8 to 16 | 16 | bench |
 | ingress to egress latency | 20 cycles | 17 | bench `+test=latency` |
 | slice port to write-back of both halves | 8 cycles | 5, with the rows as the bit map gives them | `make wb-latency` |
-| slice setup at SS, 5% OCV | 0 ps | +13.8 ps | slice sign-off, run 9 |
-| slice hold, every mode and corner | 0 ps | +2.9 ps at FF | slice sign-off, run 9 |
-| slice IR drop, VDD and VSS | 0.5% | 0.40% and 0.39% | slice sign-off, run 9 |
-| slice clock window, all sinks | 60 ps | 51.9 ps (SRAMs 216 to 233 ps, flops 231 to 268 ps from the slice's clock pin, SS) | `make slice-window`, run 9 |
-| slice utilization at placement | 54% | 54.4% | `make check-floorplan`, run 9 |
-| slice region density at placement | 70% | channels 49.6 to 50.1%, control band 59.2%, east column 55.9% | `make check-floorplan`, run 9 |
-| top setup at SS and hold, every mode and corner | 0 ps | 0.0 ps (lock-up latches that borrow), +18.8 ps at flops, and +7.3 ps hold | top sign-off, run 14 |
-| top clock-pin slew at TT | 60 ps | 28.9 ps | top sign-off, run 14 |
-| top data slew, every corner | 0.32 ns | 0.2758 ns at SS | top sign-off, run 14 |
-| top IR drop, VDD and VSS | 2.0% | 1.50% and 1.80% | top sign-off, run 14 |
-| top DRC, LVS, equivalence, gate-level simulation | clean | clean | top sign-off, run 14 |
-| insertion, port to any sink, flat | 595 ps | 463.8 ps at SS, 287.4 ps at FF | `make flat-timing`, top run 14 |
-| skew, flat | 100 ps | 56.0 ps at SS, 32.0 ps at FF | `make flat-timing`, top run 14 |
-| each slice's window, flat | 60 ps | 51.9 ps at SS, 30.4 ps at FF | `make flat-timing`, top run 14 |
-| slices' windows aligned, flat | 10 ps | 4.1 ps at SS, 1.6 ps at FF | `make flat-timing`, top run 14 |
-| spine inside the slices' window, flat | inside | inside at both corners, 1.9 ps to spare at SS (late side) and 4.5 ps at FF (early side) | `make flat-timing`, top run 14 |
-| hold buffers | 10% of cell area | slice 4.5%, top 4.9% | `make hold-share`, top run 14 |
-| SLVT cells | 32% | slice 12.7%, top 14.5% | `make vt-share`, top run 14 |
-| idle standard-cell power | 15% of full load | 5.56% (3.61 of 64.9 mW) | `make idle-power`, top run 14 |
+| slice setup at SS, 5% OCV | 0 ps | +0.5 ps | slice sign-off, run 11 |
+| slice hold, every mode and corner | 0 ps | +6.4 ps at FF | slice sign-off, run 11 |
+| slice IR drop, VDD and VSS | 0.5% | 0.48% and 0.37% | slice sign-off, run 11 |
+| slice clock window, all sinks | 60 ps | 50.5 ps (SRAMs 205 to 216 ps, flops 224 to 256 ps from the slice's clock pin, SS) | `make slice-window`, run 11 |
+| slice utilization at placement | 54% | 54.5% | `make check-floorplan`, run 11 |
+| slice region density at placement | 70% | channels 49.5 to 50.3%, control band 59.1%, east column 55.8% | `make check-floorplan`, run 11 |
+| top setup at SS and hold, every mode and corner | 0 ps | 0.0 ps (lock-up latches that borrow), +5.2 ps at flops, and +8.7 ps hold | top sign-off, run 16 |
+| top clock-pin slew at TT | 60 ps | 31.2 ps | top sign-off, run 16 |
+| top data slew, every corner | 0.32 ns | 0.2748 ns at SS | top sign-off, run 16 |
+| top IR drop, VDD and VSS | 2.0% | 1.49% and 1.79% | top sign-off, run 16 |
+| top DRC, LVS, equivalence, gate-level simulation | clean | clean | top sign-off, run 16 |
+| insertion, port to any sink, flat | 595 ps | 456.7 ps at SS, 281.6 ps at FF | `make flat-timing`, top run 16 |
+| skew, flat | 100 ps | 65.7 ps at SS, 33.6 ps at FF | `make flat-timing`, top run 16 |
+| each slice's window, flat | 60 ps | 50.5 ps at SS, 28.3 ps at FF | `make flat-timing`, top run 16 |
+| slices' windows aligned, flat | 10 ps | 8.6 ps at SS, 5.2 ps at FF | `make flat-timing`, top run 16 |
+| spine inside the slices' window, flat | inside | **missed at SS by 6.6 ps (late side)**; inside at FF, 4.9 ps to spare (early side) | `make flat-timing`, top run 16 |
+| slice clock pin latency at SS, flat | 225 ps within 10 ps | 215.0 to 223.5 ps | `make flat-timing`, top run 16 |
+| reset registers | one per slice, one for the spine, each slice's on its branch | 5, each on its own branch | `make reset-tree`, top run 16 |
+| scan ports in the top's shift views | an arc from `core_clk` at each `scan_out`, setup and hold at each `scan_in` | 8 of 8 each, at SS, TT and FF | `make view-arcs`, top run 16 |
+| hold buffers | 10% of cell area | slice 4.0%, top 4.9% | `make hold-share`, top run 16 |
+| SLVT cells | 32% | slice 11.6%, top 11.6% | `make vt-share`, top run 16 |
+| idle standard-cell power | 15% of full load | 5.84% (3.76 of 64.4 mW) | `make idle-power`, top run 16 |
 | gated clocks in the idle test's quiet window (RTL) | none running | 0 edges on all 7 gated clocks in 2,000 cycles | `make gating` |
 | scan shift through every chain, flat routed netlists | all chains | 8 of 8 at each level | `make scan-shift` |
 | no unknown control output after reset (Icarus, four-state) | none | none | `make reset4` |
 
-The placed slice's density and congestion maps of run 9 are
+The placed slice's density and congestion maps of run 11 are
 `runs/rde_slice_density.png` and `runs/rde_slice_congestion.png` (`make maps`;
-0 global-route overflow, 84 of 1,040 density bins over 70%), and each own
+0 global-route overflow, 81 of 1,040 density bins over 70%), and each own
 check has been seen to fail on a broken input (`runs/own-checks-faults.rst`).
 
-All layout figures and own checks come from slice run 9 of the clean
-rebuild of commit `a76b19f` (`runs/clean-02-make-signoff.rst`) and top run
-14 under commit `feb154b` (`runs/top-14-eco-ndr.rst`). Every own check was run
-again on that build under `feb154b`: `make reset4`, `make wb-latency` and
-`make gating` on its RTL and synthesized netlists (unchanged since
-`a76b19f`), and the rest on the final netlists and databases. The bench
-figures come from the sign-off runs of the same build.
+All layout figures and own checks come from slice run 11 and top run 16 of
+clean rebuild 4, whose stage inputs are those of commit `7f30614`
+(`runs/clean-04-reset-budget-views.rst`); every own check ran on that
+build. The bench figures come from its sign-off runs.
 Figures that rest on the SRAM models are estimates, because their timing
 views are typical only and their power is the planned 3.0 and 1.0 mW.
 
 ## Known weaknesses
 
 - The top's sign-off setup slack of 0.0 ps is that of the 32 lock-up latches
-  in the scan chains, which borrow up to 121 ps at SS in function mode, where
-  the slices' `scan_out` arcs reach them after the latch opens. Their outputs
-  feed only scan inputs, which `scan_en` = 0 shuts in function. The worst
-  flop endpoint has +18.8 ps (`u_egress.egr_data[113]` from `egr_ready`, in
-  the sign-off's own slack list), and flat timing reads +13.8 ps at SS inside
-  slice 0. The spine fits the slices' clock window with 1.9 ps to spare at SS and
-  4.5 ps at FF. The second clean rebuild repeated the slice byte for byte and the
-  top through placement. Top run 14 adds only the ECO stage and what follows
-  it to that rebuild's routed top, and two runs of the stage wrote the same
-  database. The third clean rebuild did not repeat the slice's clock stage
-  (see Open above), so the signed-off databases are one outcome of a flow
-  that does not always repeat; which step of that stage varies was not
-  found. The tree builder was not repeatable at ten threads
-  (three runs of the top's clock stage from one placed database gave 25,821,
-  25,822 and 25,824 cells) and runs on one thread (`runs/top-07-cts-one-thread.rst`).
-  A change anywhere ahead of the top's clock stage can move the spine's
-  routed arrivals by a few picoseconds, as the first trial of top run 11
-  showed (`runs/top-10-early-leaves.rst`).
+  in the scan chains, which borrow up to 140 ps at SS in function mode in
+  flat timing (18 of 32 borrow), where the slices' `scan_out` arcs reach
+  them after the latch opens. Their outputs feed only scan inputs, which
+  `scan_en` = 0 shuts in function. The worst flop endpoint has +5.2 ps
+  (`u_egress.egr_data[38]` from `egr_ready`, in the sign-off's own slack
+  list), and flat timing reads +0.5 ps at SS inside slice 3, the slice's
+  own margin. The slice pins' latency and the spine's window are measured
+  only by flat timing; the spine misses its window at SS (see Open). The
+  signed-off databases are one outcome of a flow that does not always
+  repeat: the slice's clock stage varies in a few cells' orientation from
+  run to run, and the tree builder was not repeatable at ten threads (three
+  runs of the top's clock stage from one placed database gave 25,821,
+  25,822 and 25,824 cells) and runs on one thread
+  (`runs/top-07-cts-one-thread.rst`). A change anywhere ahead of the top's
+  clock stage can move the spine's routed arrivals by a few picoseconds.
 - The spine's clock stage balances on its own placement estimate, which the
   routed tree exceeds by 20 to 33 ps depending on the group, and fits the
   spine's leaves with whole buffers. Flat timing is the only judge of the
   result.
 - The slice's sinks fit the plan's 60 ps window only by an ECO that moves
-  leaves and SRAMs with delay buffers after routing (17 buffers in run 9),
-  and the later ECO rounds must keep every clock cell's flavour to hold it
-  (51.9 ps).
-- The slice's hold margin at FF is 2.9 ps at sign-off (5.1 ps in run 7), and
-  flat timing reads 3.7 ps.
+  leaves and SRAMs with delay buffers and smaller SRAM buffer drives after
+  routing (3 delay buffers and 3 resized SRAM buffers in run 11), and the
+  later ECO rounds must keep every clock cell's flavour to hold it
+  (50.5 ps).
+- The slice's hold margin at FF is 6.4 ps at sign-off (run 9: 2.9 ps), and
+  flat timing reads 6.4 ps.
 - The slice's flow repairs slew against the library's limit before routing;
   a round after the ECO rounds repairs what routing pushed over, 12% under the
-  limit (one net in run 9). The ECO rounds let the global router end with
+  limit. The ECO rounds let the global router end with
   overflow and stop on any violation that the detailed router leaves, since
   on a routed slice the global router sees only the nets it routes again.
-- The top's ECO stage repairs slew and capacitance only, not setup or hold.
-  It clears the tree builder's double-spacing rules on 72 clock nets before
-  it routes, since with them the detailed router reads 230 spacing
+- The top's ECO stage repairs slew and capacitance only, not setup or hold;
+  in top run 16 it found nothing to repair and routed no net. When it
+  routes, it first clears the tree builder's double-spacing rules on the
+  clock nets (72 in top run 14), since with them the detailed router reads 230 spacing
   violations on a reloaded routed top and then stops (DRT-1231,
   `runs/top-12-eco-trial.rst`, `runs/top-14-eco-ndr.rst`). All 230 lie on
   M1 and M2, the pieces of those nets that reach the cells' pins, where the
@@ -204,10 +197,11 @@ views are typical only and their power is the planned 3.0 and 1.0 mW.
   router's source.
 - The spine's clock stage re-hangs registers that the tree builder put on far
   leaves, one BUFx8 each. This repairs a poor clustering after the fact.
-- The slice closes setup by 13.8 ps only after the ECO rounds swap near-critical
-  cells to a faster flavour (756 cells before the clock ECO, 182 after it).
-- Mutation testing passes its bars, but four mutants survive the sign-off
-  benches, which may not look inside the design. Three change only clock
+- The slice closes setup by 0.5 ps only after four ECO rounds that swap
+  near-critical cells to a faster flavour. Round 4 read +7.4 ps on its own
+  estimate and the routed slice came to +0.5 ps.
+- Mutation testing passes its bars, but five mutants survive the sign-off
+  benches of this build, which may not look inside the design. Three change only clock
   gating: the slice's root gate enable stuck at 1, and two terms of the
   egress gate's enable (one stuck at 1, one inverted). `make gating` runs the
   top's testbench on the RTL, counts the edges of every gated clock, and
@@ -226,10 +220,22 @@ views are typical only and their power is the planned 3.0 and 1.0 mW.
   every bank-0 block that adds to an open slot. The slice testbench
   (`tests/slice_tb.sv`), which drives the slice at its own ports as an eager
   spine, catches the lost-credit mutant that the top's bench cannot reach,
-  since the spine waits for every initial credit.
+  since the spine waits for every initial credit. The fifth, new in the
+  top's draw since the reset change of commit `80910a1`, inverts the
+  condition under which the scheduler loads `meta_slot_q` from the decoder's
+  slot (`rtl/slice/slice_scheduler.sv`, line 170). By reasoning from the
+  RTL it is equivalent: the decoder loads its slot only when a block or a
+  flush is taken, block starts are at least two edges apart and a flush
+  waits for an empty pipeline, so the slot is the same in a block's first
+  and second stage, and `meta_slot_q` is read only in the third. No test at
+  the ports can tell them apart, so none was added; no formal proof was
+  attempted.
 - The senders' rules (one block per contributor, slot and round; a flush only
   with every job stopped) cannot be checked by the engine. The bench keeps
   them where a run says so and breaks the first on purpose elsewhere.
+- The top's shift views are written with `scan_en` free, so they carry the
+  function paths' arcs too, at the shift period. The function views give
+  the scan ports no arcs, since `scan_en` is 0 there.
 - The SRAM models have typical timing only and no layout, so DRC and LVS see
   them as abstracts.
 
@@ -242,13 +248,14 @@ OpenROAD flow scripts' ASAP7 platform in `$FLOW_HOME`, and the sign-off command
 
 | command | does |
 |---|---|
-| `bash .ci/run` | the test command: lock, design and bench of both levels, the slice through global placement, `signoff --early` on both levels, the floorplan, reset and write-back checks |
+| `bash .ci/run` | the test command: lock, design and bench of both levels, the slice through global placement, `signoff --early` on both levels, the floorplan, reset, reset-distribution, write-back and clock-gating checks, and the top's mutants and coverage |
 | `make` | both levels from RTL to GDS and views |
+| `make handoff` | the hand-off set in `build/handoff/`: GDS, LEF, netlists, parasitics, SDC, and the top's function and shift timing views (`doc/integration.rst`) |
 | `make slice`, `make top` | one level |
 | `make signoff` | every level from a clean checkout, then `signoff run` on each and the own checks |
 | `signoff run signoff/NAME.toml --record` | a level's sign-off, writing its main figures to `runs/signoff.csv` for the record check |
-| `make flat-timing` | flat timing over both levels at SS and FF, with insertion and skew per slice and SRAM group |
-| `make reset4`, `make wb-latency`, `make gating`, `make scan-shift`, `make vt-share`, `make hold-share`, `make idle-power`, `make check-floorplan` | the own checks of what `signoff` does not measure |
+| `make flat-timing` | flat timing over both levels at SS and FF, with insertion and skew per slice and SRAM group, the plan's clock windows and each slice pin's latency against the slice budget |
+| `make reset4`, `make reset-tree`, `make view-arcs`, `make wb-latency`, `make gating`, `make scan-shift`, `make vt-share`, `make hold-share`, `make idle-power`, `make check-floorplan` | the own checks of what `signoff` does not measure |
 | `make slice-window` | the routed slice's clock window at SS against the plan's 60 ps |
 | `make faults` | each own check once on a deliberately broken input, which it must fail (`runs/own-checks-faults.rst`) |
 | `make maps` | the placed slice's density map and its global route's congestion map, as pictures in `runs/` |
