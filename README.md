@@ -77,8 +77,8 @@ plan's 54% utilization (`9f318ba`, `runs/slice-09-outline.rst`). Every ECO
 of the signed-off build is a stage of the flow; no script or patch outside
 it is needed.
 
-The test command (`bash .ci/run`) passed all 13 steps on commit `CI_COMMIT`
-in a fresh clone with an empty HOME, in about CI_MINUTES minutes. `make faults`
+The test command (`bash .ci/run`) passed all 13 steps on commit `d5ac4f7`
+in a fresh clone with an empty HOME, in about 12 minutes; after it only this README changed. `make faults`
 caught 18 of 18 on this build (`runs/own-checks-faults.rst`).
 
 Open:
