@@ -152,5 +152,22 @@ clock stage re-hung as outliers (the spine's reset register, part of the
 ingress data register). The spine spreads over 32.0 ps at SS and 22.8 ps
 at FF, and its arrivals grow more from FF to SS (424.7 against 252.9 ps at
 its earliest) than the slices' (391.0 against 248.0), so by that ratio an
-aim about 7 ps earlier would fit both corners with under 1 ps to spare. A
-narrower spine tree is the fix; it was not tried.
+aim about 7 ps earlier would fit both corners with under 1 ps to spare.
+Grouped by the root of their clock path (flat timing's arrivals, each
+register's path traced in the routed netlist)::
+
+  group                         registers   SS             FF
+  boundary, slice 0 (clk_edge0)        64   445.7-456.7    262.1-275.7
+  boundary, slice 1 (clk_edge1)        64   441.0-449.5    261.4-266.6
+  boundary, slice 2 (clk_edge2)        64   449.9-454.5    261.6-265.3
+  boundary, slice 3 (clk_edge3)        64   449.5-453.7    261.4-264.8
+  ungated spine (clk_spine)           158   424.7-453.1    252.9-274.0
+  egress, gated                      1432   434.0-442.6    260.0-266.7
+  job table, gated                    370   443.2-448.5    259.5-264.4
+  steering, gated                    2196   434.5-454.9    257.1-270.9
+
+Every group is aimed at one target from the slice pins' estimated mean, and
+the routed south pins came about 7 ps earlier than the north ones, so slices
+2 and 3 end at 441.5 and 441.8 ps while their boundary registers end about
+12 ps later. A narrower spine tree, or groups aimed from the routed pins,
+is the fix; neither was tried.

@@ -32,9 +32,9 @@ checks and again without `--record` with 29, its record check among them;
 `signoff run signoff/rde_top.toml --record` ends in SIGNOFF PASS with 29 and
 again without `--record` with 30 (verdict lines in
 `runs/signoff-rde_slice.txt` and `runs/signoff-rde_top.txt`). Flat timing
-over both levels passes setup, hold, insertion, skew, each slice's window,
-the slices' alignment and each slice pin's latency at SS and FF, and the
-spine's window at FF. The RTL was frozen at commit `4a68b73`; one change
+over both levels passes setup, hold, insertion, skew, each slice's window
+and the slices' alignment at SS and FF, each slice pin's latency at SS, and
+the spine's window at FF. The RTL was frozen at commit `4a68b73`; one change
 followed, in `rtl/top/rde_reset.sv` at commit `80910a1` (below,
 `runs/rtl-freeze.rst`). The slice is 139.266 by 98.850 um (13,766 um2) and
 the top 321.604 by 208.866 um (67,172 um2).
@@ -78,17 +78,23 @@ of the signed-off build is a stage of the flow; no script or patch outside
 it is needed.
 
 The test command (`bash .ci/run`) passed all 13 steps on commit `d5ac4f7`
-in a fresh clone with an empty HOME, in about 12 minutes; after it only this README changed. `make faults`
-caught 18 of 18 on this build (`runs/own-checks-faults.rst`).
+in a fresh clone with an empty HOME, in about 12 minutes; after it only
+this README changed. `make faults` caught 18 of 18 on this build
+(`runs/own-checks-faults.rst`).
 
 Open:
 
 - The spine's registers inside the slices' combined window at SS: they
   land 424.7 to 456.7 ps against 391.0 to 450.1 ps, 6.6 ps late; at FF
-  they fit (252.9 to 275.7 in 248.0 to 281.6 ps). The latest are egress
-  capture registers on slice 0's branch and queue 1's entries on the
-  steering's gated tree, and the earliest are registers that the clock
-  stage re-hung as outliers. The spine spreads over 32.0 ps at SS against
+  they fit (252.9 to 275.7 in 248.0 to 281.6 ps). Five of the spine's
+  eight register groups end past 450.1 ps at SS: the boundary registers of
+  slices 0, 2 and 3 (456.7, 454.5 and 453.7 ps), the steering's gated tree
+  (454.9) and the ungated spine registers (453.1). The groups are aimed at
+  one target from the slice pins' estimated mean, and the routed south pins
+  came about 7 ps earlier than the north ones, so slices 2 and 3 end at
+  441.5 and 441.8 ps while their boundary registers end 12 ps later. The
+  earliest spine registers are ones that the clock stage re-hung as
+  outliers. The spine spreads over 32.0 ps at SS against
   the slices' combined 59.1 ps, and its arrivals grow more from FF to SS
   than the slices', so an aim about 7 ps earlier would fit both corners
   with under 1 ps to spare. A narrower spine tree is the fix; it was not
