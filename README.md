@@ -79,7 +79,7 @@ it is needed.
 
 The test command (`bash .ci/run`) passed all 13 steps on commit `d5ac4f7`
 in a fresh clone with an empty HOME, in about 12 minutes; after it only
-this README changed. `make faults` caught 18 of 18 on this build
+this README and the run records changed. `make faults` caught 18 of 18 on this build
 (`runs/own-checks-faults.rst`).
 
 Open:
