@@ -20,7 +20,7 @@ Views
      - ``rde_top.gds``, ``rde_slice.gds``
    * - abstract
      - ``rde_top.lef``, ``rde_slice.lef``
-      * - timing, function
+   * - timing, function
      - ``rde_top_<corner>.lib``, ``rde_slice_<corner>.lib`` for SS, TT and FF;
        the top's written from ``rde_top_func.sdc`` (``scan_en`` at 0, so its
        scan ports carry no arcs), the slice's with ``scan_en`` free

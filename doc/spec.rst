@@ -432,7 +432,7 @@ pulse is raised and cleared on a running clock.
 
    * - segment
      - budget
-      * - ``core_clk`` port to a slice clock pin
+   * - ``core_clk`` port to a slice clock pin
      - 225 ps, within 10 ps at each of the four pins
    * - slice clock pin to its sinks, root gate included
      - 300 ps

@@ -20,67 +20,26 @@ design review (`doc/design_review.rst`). Runs and their records are in
 
 ## Status
 
-**Both levels end in SIGNOFF PASS on the build of commit `7f30614`, slice
-run 11 and top run 16, and every own check passes but one: flat timing puts
-the spine's registers 6.6 ps past the slices' combined clock window at SS,
-a miss listed in `signoff/pending` (see Open below).** The build folder was
-empty (a new machine), and `make handoff` built both levels from RTL to GDS
-and views; the stage inputs are those of `7f30614`, for which `make
-handoff` finds every stamp unchanged (`runs/clean-04-reset-budget-views.rst`).
+**Both levels end in SIGNOFF PASS, slice run 11 and top run 16 of clean
+rebuild 4, whose stage inputs are those of commit `7f30614`
+(`runs/clean-04-reset-budget-views.rst`). Every own check passes but one:
+flat timing puts the spine's registers 6.6 ps past the slices' combined
+clock window at SS, a miss listed in `signoff/pending` (see Open below).**
 `signoff run signoff/rde_slice.toml --record` ends in SIGNOFF PASS with 28
 checks and again without `--record` with 29, its record check among them;
 `signoff run signoff/rde_top.toml --record` ends in SIGNOFF PASS with 29 and
 again without `--record` with 30 (verdict lines in
-`runs/signoff-rde_slice.txt` and `runs/signoff-rde_top.txt`). Flat timing
-over both levels passes setup, hold, insertion, skew, each slice's window
-and the slices' alignment at SS and FF, each slice pin's latency at SS, and
-the spine's window at FF. The RTL was frozen at commit `4a68b73`; one change
-followed, in `rtl/top/rde_reset.sv` at commit `80910a1` (below,
-`runs/rtl-freeze.rst`). The slice is 139.266 by 98.850 um (13,766 um2) and
-the top 321.604 by 208.866 um (67,172 um2).
-
-Closed by commit `80910a1`: one reset register per slice and one for the
-spine. The five distribution registers had no keep attribute, so synthesis
-folded them into one, which drove every slice's `rst_n` and the spine's
-reset and sat on slice 3's clock branch. Each is now a kept scalar, and
-`make reset-tree` checks the synthesized top (in CI) and the routed one:
-five registers, each slice's `rst_n` from its own, each clocked through its
-own slice's branch. It fails on the synthesized top of commit `f7c07de`.
-
-Closed by commit `e234937`: the slice budget's clock latency. The slice
-SDC, the specification and the integration notes gave 150 ps from
-`core_clk` to a slice clock pin, where the routed tops read 216 to 228 ps.
-They now give 225 ps within 10 ps at SS, and flat timing fails a placed
-pin outside it. Top run 16 reads 221.8 and 223.5 ps at the north pins and
-215.0 and 215.8 ps at the south ones; slice 2's pin lies on the
-tolerance's edge.
-
-Closed by commits `f07880c` and `7f30614`: the scan ports' timing in the
-top's views. The top's Liberty was written only from the function SDC,
-where `scan_en` is held at 0, so no `scan_out` had an arc. A shift set
-(`rde_top_shift_<corner>.lib`), written from the shift SDC with `scan_en`
-left free, now gives every `scan_out[i]` an arc from `core_clk` and every
-`scan_in[i]` a setup and a hold check, which `make view-arcs` checks; with
-`scan_en` held at 1 seven of the eight scan inputs had none, since OpenSTA
-passes no clock edge through a clock gate whose test enable is held at 1.
-Each set's stamp now holds the settings its views are written under.
-
-Closed by commit `775e07a`: the slices' alignment. The top's clock stage
-padded a slice pin in whole BUFx8 steps of about 27 ps, which left top run
-15 13.4 ps apart at SS against 10 ps. It now picks each pin buffer's size;
-top run 16 reads 8.6 ps at SS and 5.2 ps at FF.
-
-Earlier closures still stand: the top's slew ECO stage (commits `4612045`
-and `feb154b`, `runs/top-14-eco-ndr.rst`), the clock ECO's finer SRAM step
-(`09670e9`, `runs/clean-03-make-signoff.rst`) and the slice outline at the
-plan's 54% utilization (`9f318ba`, `runs/slice-09-outline.rst`). Every ECO
-of the signed-off build is a stage of the flow; no script or patch outside
-it is needed.
+`runs/signoff-rde_slice.txt` and `runs/signoff-rde_top.txt`). `make faults`
+catches 18 of 18 on this build (`runs/own-checks-faults.rst`). The RTL is
+that of the freeze at commit `4a68b73` with one later change, in
+`rtl/top/rde_reset.sv` (`runs/rtl-freeze.rst`). Every ECO of the build is a
+stage of the flow; no script or patch outside it is needed. The slice is
+139.266 by 98.850 um (13,766 um2) and the top 321.604 by 208.866 um
+(67,172 um2).
 
 The test command (`bash .ci/run`) passed all 13 steps on commit `d5ac4f7`
 in a fresh clone with an empty HOME, in about 12 minutes; after it only
-this README and the run records changed. `make faults` caught 18 of 18 on this build
-(`runs/own-checks-faults.rst`).
+documents and run records changed.
 
 Open:
 
@@ -98,15 +57,13 @@ Open:
   the slices' combined 59.1 ps, and its arrivals grow more from FF to SS
   than the slices', so an aim about 7 ps earlier would fit both corners
   with under 1 ps to spare. A narrower spine tree is the fix; it was not
-  tried. Clean rebuild 3 missed the same window at FF. Skew over all sinks
-  is 65.7 ps against the flat limit of 100 ps.
+  tried. Skew over all sinks is 65.7 ps against the flat limit of 100 ps.
 - A clean rebuild does not repeat the slice: its clock stage writes a
   database that differs from run to run in a few cells' orientation, and
   each rebuild then takes its own course (setup at sign-off +13.8 ps in run
   9, +6.6 in run 10, +0.5 in run 11). Which step varies was not found.
-- The top's worst flop has +5.2 ps of setup at sign-off (run 14: +18.8),
-  the slice +0.5 ps (run 9: +13.8), and the slice's IR drop on VDD is 0.48%
-  against 0.5%.
+- The top's worst flop has +5.2 ps of setup at sign-off and the slice
+  +0.5 ps, and the slice's IR drop on VDD is 0.48% against 0.5%.
 - Slice 2's pin latency is 215.0 ps against the budget's 225 ps within
   10 ps, on the tolerance's edge.
 
@@ -181,8 +138,8 @@ views are typical only and their power is the planned 3.0 and 1.0 mW.
   routing (3 delay buffers and 3 resized SRAM buffers in run 11), and the
   later ECO rounds must keep every clock cell's flavour to hold it
   (50.5 ps).
-- The slice's hold margin at FF is 6.4 ps at sign-off (run 9: 2.9 ps), and
-  flat timing reads 6.4 ps.
+- The slice's hold margin at FF is 6.4 ps at sign-off, and flat timing
+  reads 6.4 ps.
 - The slice's flow repairs slew against the library's limit before routing;
   a round after the ECO rounds repairs what routing pushed over, 12% under the
   limit. The ECO rounds let the global router end with
@@ -226,8 +183,7 @@ views are typical only and their power is the planned 3.0 and 1.0 mW.
   every bank-0 block that adds to an open slot. The slice testbench
   (`tests/slice_tb.sv`), which drives the slice at its own ports as an eager
   spine, catches the lost-credit mutant that the top's bench cannot reach,
-  since the spine waits for every initial credit. The fifth, new in the
-  top's draw since the reset change of commit `80910a1`, inverts the
+  since the spine waits for every initial credit. The fifth inverts the
   condition under which the scheduler loads `meta_slot_q` from the decoder's
   slot (`rtl/slice/slice_scheduler.sv`, line 170). By reasoning from the
   RTL it is equivalent: the decoder loads its slot only when a block or a
