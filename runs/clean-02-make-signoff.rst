@@ -1,5 +1,5 @@
 Clean rebuild: make signoff from an empty build folder, slice run 9 and top run 11
-=================================================================================
+==================================================================================
 
 We cloned the repository afresh, linked its ``build`` to an empty folder and
 built both levels from RTL on one machine of 15 cores, with the flow stages

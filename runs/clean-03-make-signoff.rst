@@ -1,5 +1,5 @@
 Clean rebuild 3: slice run 10 and top run 15, and a clock stage that does not repeat
-=========================================================================================
+====================================================================================
 
 A fresh clone of commit ``340d468`` (top run 14's flow), with ``build``
 linked to an empty folder, ran ``make signoff SIGNOFF_JOBS=8`` on the
@@ -85,7 +85,7 @@ input at ten threads, printed the same seven SRAM lines as run 9's log,
 resized no buffer, and wrote run 9's clock ECO database byte for byte.
 
 Second attempt: the same clone under commit ``09670e9``
-------------------------------------------------------
+-------------------------------------------------------
 
 The clone was brought to commit ``09670e9`` and ``make signoff
 SIGNOFF_JOBS=8`` run again from 18:45 UTC; its slice is slice run 10 and its
@@ -241,7 +241,7 @@ one slice's own window there (24.2 ps), so its early groups must come
 closer to the rest as well.
 
 Trial: a finer step at the slice pins (not committed)
-----------------------------------------------------
+-----------------------------------------------------
 
 A copy of the top's clock stage, run outside the build from top run 15's
 placed database, gave each slice pin more than 3 ps ahead of the latest

@@ -1,5 +1,5 @@
 Clean rebuild 4: slice run 11 and top run 16, with per-slice resets, the slice's pin latency and the top's shift views
-=======================================================================================================================
+======================================================================================================================
 
 The build folder was empty (a new machine of 15 cores), so ``make handoff``
 built both levels from RTL to GDS and views, stages pinned to 10 threads,

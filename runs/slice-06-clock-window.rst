@@ -1,5 +1,5 @@
 Slice run 6: one clock window for every sink, by ECO on the routed slice
-=======================================================================
+========================================================================
 
 The signed-off slice of run 5 spread its clock sinks over 110 ps at SS, where
 the plan allows 60 ps for all sinks of a slice, SRAM pins included. In the

@@ -1,5 +1,5 @@
 Slice run 7: clock cells held in the ECO rounds after the clock ECO
-==================================================================
+===================================================================
 
 In run 6 the clock ECO brought every sink of the slice into 57.6 ps, and the
 Vt swaps of the next ECO round pulled it back to 72 ps, against the plan's

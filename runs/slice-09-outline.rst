@@ -1,5 +1,5 @@
 Slice run 9: the outline at 54% utilization, with the tree built on the plan's geometry
-======================================================================================
+=======================================================================================
 
 Run 8 placed the slice at 54.4% on a smaller outline, but the clock ECO after
 routing could not bring its sinks into the plan's 60 ps window without

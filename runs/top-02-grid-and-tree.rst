@@ -1,5 +1,5 @@
 Top run 2: port buffers, flow SDC, the grid over the slice edges and the spine's leaves
-=========================================================================================
+=======================================================================================
 
 Top run 1 failed sign-off on equivalence and RTL match, port buffers,
 shift-mode hold, clock-pin slew and IR drop. Run 2 took the fixes for each

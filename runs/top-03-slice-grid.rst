@@ -1,5 +1,5 @@
 Top run 4: denser M7 over the slices, spine balanced to the slice's real insertion
-=================================================================================
+==================================================================================
 
 The rebuilt top of run 3 passed 28 sign-off checks and missed only on static
 IR drop::

@@ -1,5 +1,5 @@
 Top run 5: outlying spine registers re-hung, slice pins aligned, slice of run 6
-=============================================================================
+===============================================================================
 
 Flat timing of top run 4 met setup, hold and insertion but read 214 ps of
 skew at SS. Apart from each slice's own spread (``runs/slice-06-clock-window``),

@@ -1,5 +1,5 @@
 Top run 7: data nets split to 32 loads, routed slew met
-========================================================
+=======================================================
 
 Top run 6 (``top-05-slice-07``) failed sign-off on the slew of one routed
 net, ``net872``: a BUFx10 that the placement repair had put into 105 loads of

@@ -1,5 +1,5 @@
 Top run 14: the ECO stage routes only the touched nets
-=====================================================
+======================================================
 
 Top run 13's ECO stage routed every net of the top again, because the
 detailed router, run on a reloaded routed top, first read 230 spacing
