@@ -408,7 +408,12 @@ spine registers that talk to slice k hang on the branch that feeds slice k's
 pin, so that a crossing shares most of its clock path and OCV pessimism on
 hold stays small. The rest of the spine, with its three clock gates (job
 table, steering, egress), is tapped from the centre, and every group is
-padded to one common arrival.
+padded to one common arrival by a chain of BUFx2 delay buffers at its root.
+The routed top is then trimmed against flat timing with the routed slices:
+chain buffers change from LVT to SLVT, on the same footprint and wires, until
+every spine register lands inside the slices' combined window at SS and at
+FF with 2 ps to spare, while setup at the moved registers and hold on the
+paths that they launch keep their guards.
 
 Each slice has a root clock gate right at its clock pin. Its enable is held
 in ungated flops (the OR of reset active, metadata clear running, any block or

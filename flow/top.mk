@@ -101,7 +101,43 @@ $(TOP_DIR)/eco_slew_in.spef: $(TOP_DIR)/eco_slew_spef.inputs
 $(TOP_DIR)/eco_slew.inputs: $(TOP_DIR)/eco_slew_in.spef
 $(eval $(call top_stage,eco_slew,flow/top_eco_slew.tcl,$(TOP_DIR)/route.odb,$(TOP_DIR)/eco_slew_in.spef $(TOP_FLOW_SDC) $(TOP_SDC) $(TOP_SLICE_VIEWS),SPEF=$(TOP_DIR)/eco_slew_in.spef SLEW_MARGIN=0))
 
-$(eval $(call top_stage,final,flow/finish.tcl,$(TOP_DIR)/eco_slew.odb,$(TOP_FLOW_SDC) $(TOP_SDC) $(TOP_SLICE_VIEWS)))
+# CLOCK TRIM
+# The spine's register groups are aimed by the clock stage from its placement
+# estimate. On the routed top, flat timing with the routed slices chooses
+# which BUFx2 of the spine's delay chains change from LVT to SLVT, so that
+# every group lands inside the slices' window at SS and FF with
+# TRIM_MARGIN_PS to spare: the choice at SS, its check at FF
+# (flow/top_clock_trim_sta.tcl). The swap keeps footprint and pin shapes, so
+# nothing is routed again (flow/top_clock_trim.tcl).
+TRIM_SETTINGS := TRIM_MARGIN_PS=2 SETUP_GUARD_PS=20 HOLD_GUARD_PS=4
+TRIM_FLAT := SLICE_NETLIST=$(SLICE_FINAL_NETLIST) SLICE_SPEF=$(SLICE_DIR)/final.spef \
+  TOP_NETLIST=$(TOP_DIR)/trim_in.v TOP_SPEF=$(TOP_DIR)/trim_in.spef SDC=$(TOP_SDC) $(TRIM_SETTINGS)
+
+$(TOP_DIR)/trim_in.inputs: $(TOP_DIR)/eco_slew.odb FORCE
+	$(call stamp,$(TOP_DIR)/eco_slew.odb flow/trim_inputs.tcl flow/open.tcl,$(TOP_STAMP))
+
+$(TOP_DIR)/trim_in.spef: $(TOP_DIR)/trim_in.inputs
+	@mkdir -p $(TOP_DIR)/logs
+	@$(TOP_ENV) IN=$(TOP_DIR)/eco_slew.odb OUT=$@ NETLIST=$(TOP_DIR)/trim_in.v $(OPENROAD) flow/trim_inputs.tcl \
+	  > $(TOP_DIR)/logs/trim_in.log 2>&1 || { tail -20 $(TOP_DIR)/logs/trim_in.log; exit 1; }
+
+$(TOP_DIR)/trim_swaps.inputs: $(TOP_DIR)/trim_in.spef $(SLICE_FINAL_NETLIST) FORCE
+	$(call stamp,$(TOP_DIR)/trim_in.spef $(TOP_DIR)/trim_in.v $(SLICE_FINAL_NETLIST) $(SLICE_DIR)/final.spef $(TOP_SDC) flow/top_clock_trim_sta.tcl,$(TRIM_SETTINGS) $(LIBS_SLOW) $(LIBS_FAST) $(THREADS))
+
+$(TOP_DIR)/trim_swaps.txt: $(TOP_DIR)/trim_swaps.inputs
+	@echo "top clock trim: flat timing at SS, then FF"
+	@$(TRIM_FLAT) CORNER=ss LIBS="$(LIBS_SLOW)" SWAPS_OUT=$(TOP_DIR)/trim_swaps_ss.txt REPORT=$(TOP_DIR)/reports/trim_ss.txt \
+	  sta -no_init -no_splash -threads $(THREADS) -exit flow/top_clock_trim_sta.tcl > $(TOP_DIR)/logs/trim_ss.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/trim_ss.log; exit 1; }
+	@$(TRIM_FLAT) CORNER=ff LIBS="$(LIBS_FAST)" SWAPS_IN=$(TOP_DIR)/trim_swaps_ss.txt SWAPS_OUT=$@ REPORT=$(TOP_DIR)/reports/trim_ff.txt \
+	  sta -no_init -no_splash -threads $(THREADS) -exit flow/top_clock_trim_sta.tcl > $(TOP_DIR)/logs/trim_ff.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/trim_ff.log; exit 1; }
+	@cat $(TOP_DIR)/reports/trim_ss.txt $(TOP_DIR)/reports/trim_ff.txt
+
+$(TOP_DIR)/clock_trim.inputs: $(TOP_DIR)/trim_swaps.txt
+$(eval $(call top_stage,clock_trim,flow/top_clock_trim.tcl,$(TOP_DIR)/eco_slew.odb,$(TOP_DIR)/trim_swaps.txt,SWAPS=$(TOP_DIR)/trim_swaps.txt))
+
+$(eval $(call top_stage,final,flow/finish.tcl,$(TOP_DIR)/clock_trim.odb,$(TOP_FLOW_SDC) $(TOP_SDC) $(TOP_SLICE_VIEWS)))
 
 $(TOP_FINAL_NETLIST): $(TOP_FINAL_ODB)
 
