@@ -84,9 +84,10 @@ four rows come from a second reading of the plan against the RTL as built.
      - Absolute windows at every corner: 60 ps per slice with SRAM pins,
        slices aligned within 10 ps, spine inside their window.
      - Flat insertion and skew report per slice and per SRAM group at both
-       corners (``make flat-timing``), which also judges the three windows.
-       All three pass at SS and FF since top run 11
-       (``runs/top-10-early-leaves``).
+       corners (``make flat-timing``), which also judges the three windows,
+       and a clock trim stage on the routed top that sets the spine's delay
+       chains against flat timing. All three pass at SS and FF in top run 17
+       (``runs/top-17-clock-trim``).
    * - At about 1.8 W/mm2 with 50 um bumps the top's grid alone could drop
        more than the 1.5% it was given.
      - moderate

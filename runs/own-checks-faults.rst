@@ -3,7 +3,8 @@ Own checks on bad inputs
 
 Each of the project's own checks was run once on a deliberately broken input
 by ``make faults`` (``scripts/faults/run_faults.sh``), on the databases and
-netlists of clean rebuild 4 (slice run 11, top run 16, commit ``7f30614``).
+netlists of slice run 11 and top run 17 (the stage inputs of commit
+``6daa8c2``).
 A case passes only when the check fails and prints the expected miss. All
 eighteen were caught::
 
@@ -74,7 +75,7 @@ eighteen were caught::
        the sign-off benches.
    * - ``make flat-timing``
      - the top's function SDC with 400 ps of setup uncertainty in place of
-       25 ps; setup WNS read -374.5 ps at SS and -164.8 ps at FF
+       25 ps; setup WNS read -374.5 ps at SS and -164.4 ps at FF
    * - ``make reset-tree``
      - slice 1's ``rst_n`` moved onto slice 0's reset net in a copy of the
        routed top's netlist, so one register drives two slices. The check

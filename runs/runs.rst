@@ -352,6 +352,15 @@ are estimates, because those models have typical timing only.
      - 0
      - 3,674
      - clean-04-reset-budget-views
+   * - top 17: top 16 with the clock trim stage (13 chain buffers from LVT to SLVT)
+     - final, GDS, views, sign-off (pass), flat timing (pass), own checks (pass)
+     - 0.0 (sign-off; +10.4 at flops), +0.5 (flat, in slice 3)
+     - 0
+     - +9.0 (sign-off), +6.4 (flat)
+     - 0
+     - 0
+     - 3,674
+     - top-17-clock-trim
 
 The main sign-off figures of each level are kept in ``signoff.csv``, which
 ``signoff run --record`` writes and the sign-off's record check compares.

@@ -30,10 +30,10 @@ rde_top,core_area_um2,67114.9
 rde_top,die_area_um2,67172.1
 rde_top,excepted_endpoints,4
 rde_top,exceptions,6
-rde_top,hold_slack_ns,0.00873
+rde_top,hold_slack_ns,0.00904
 rde_top,max_delays_ns,0.909
 rde_top,period_ns,0.909
-rde_top,power_mw,227.425
+rde_top,power_mw,227.427
 rde_top,rated_throughput_pm,1000
 rde_top,setup_slack_ns,0
 rde_top,synth_cells,23838

@@ -20,11 +20,12 @@ design review (`doc/design_review.rst`). Runs and their records are in
 
 ## Status
 
-**Both levels end in SIGNOFF PASS, slice run 11 and top run 16 of clean
-rebuild 4, whose stage inputs are those of commit `7f30614`
-(`runs/clean-04-reset-budget-views.rst`). Every own check passes but one:
-flat timing puts the spine's registers 6.6 ps past the slices' combined
-clock window at SS, a miss listed in `signoff/pending` (see Open below).**
+**Both levels end in SIGNOFF PASS, slice run 11 and top run 17, and every
+own check passes; nothing is listed as pending.** Slice run 11 is that of
+clean rebuild 4 (`runs/clean-04-reset-budget-views.rst`); top run 17 is
+that rebuild's top with the clock trim stage, which sets the spine's delay
+chains against flat timing on the routed top (`runs/top-17-clock-trim.rst`).
+The stage inputs of both are those of commit `6daa8c2`.
 `signoff run signoff/rde_slice.toml --record` ends in SIGNOFF PASS with 28
 checks and again without `--record` with 29, its record check among them;
 `signoff run signoff/rde_top.toml --record` ends in SIGNOFF PASS with 29 and
@@ -41,29 +42,20 @@ The test command (`bash .ci/run`) passed all 13 steps on commit `d5ac4f7`
 in a fresh clone with an empty HOME, in about 12 minutes; after it only
 documents and run records changed.
 
-Open:
+Open (no target is missed; these are thin margins and a flow that does
+not repeat):
 
-- The spine's registers inside the slices' combined window at SS: they
-  land 424.7 to 456.7 ps against 391.0 to 450.1 ps, 6.6 ps late; at FF
-  they fit (252.9 to 275.7 in 248.0 to 281.6 ps). Five of the spine's
-  eight register groups end past 450.1 ps at SS: the boundary registers of
-  slices 0, 2 and 3 (456.7, 454.5 and 453.7 ps), the steering's gated tree
-  (454.9) and the ungated spine registers (453.1). The groups are aimed at
-  one target from the slice pins' estimated mean, and the routed south pins
-  came about 7 ps earlier than the north ones, so slices 2 and 3 end at
-  441.5 and 441.8 ps while their boundary registers end 12 ps later. The
-  earliest spine registers are ones that the clock stage re-hung as
-  outliers. The spine spreads over 32.0 ps at SS against
-  the slices' combined 59.1 ps, and its arrivals grow more from FF to SS
-  than the slices', so an aim about 7 ps earlier would fit both corners
-  with under 1 ps to spare. A narrower spine tree is the fix; it was not
-  tried. Skew over all sinks is 65.7 ps against the flat limit of 100 ps.
+- The spine sits 2.8 ps inside the slices' combined window at SS (latest
+  447.3 against 450.1 ps) and 2.3 ps inside it at FF (earliest 250.3
+  against 248.0 ps). The clock trim stage aims for 2 ps at each corner;
+  a group that it cannot fit with every chain buffer in SLVT is left for
+  flat timing to fail.
 - A clean rebuild does not repeat the slice: its clock stage writes a
   database that differs from run to run in a few cells' orientation, and
   each rebuild then takes its own course (setup at sign-off +13.8 ps in run
   9, +6.6 in run 10, +0.5 in run 11). Which step varies was not found.
-- The top's worst flop has +5.2 ps of setup at sign-off and the slice
-  +0.5 ps, and the slice's IR drop on VDD is 0.48% against 0.5%.
+- The top's worst flop has +10.4 ps of setup at SS and the slice +0.5 ps,
+  and the slice's IR drop on VDD is 0.48% against 0.5%.
 - Slice 2's pin latency is 215.0 ps against the budget's 225 ps within
   10 ps, on the tolerance's edge.
 
@@ -79,22 +71,22 @@ Open:
 | slice clock window, all sinks | 60 ps | 50.5 ps (SRAMs 205 to 216 ps, flops 224 to 256 ps from the slice's clock pin, SS) | `make slice-window`, run 11 |
 | slice utilization at placement | 54% | 54.5% | `make check-floorplan`, run 11 |
 | slice region density at placement | 70% | channels 49.5 to 50.3%, control band 59.1%, east column 55.8% | `make check-floorplan`, run 11 |
-| top setup at SS and hold, every mode and corner | 0 ps | 0.0 ps (lock-up latches that borrow), +5.2 ps at flops, and +8.7 ps hold | top sign-off, run 16 |
-| top clock-pin slew at TT | 60 ps | 31.2 ps | top sign-off, run 16 |
-| top data slew, every corner | 0.32 ns | 0.2748 ns at SS | top sign-off, run 16 |
-| top IR drop, VDD and VSS | 2.0% | 1.49% and 1.79% | top sign-off, run 16 |
-| top DRC, LVS, equivalence, gate-level simulation | clean | clean | top sign-off, run 16 |
-| insertion, port to any sink, flat | 595 ps | 456.7 ps at SS, 281.6 ps at FF | `make flat-timing`, top run 16 |
-| skew, flat | 100 ps | 65.7 ps at SS, 33.6 ps at FF | `make flat-timing`, top run 16 |
-| each slice's window, flat | 60 ps | 50.5 ps at SS, 28.3 ps at FF | `make flat-timing`, top run 16 |
-| slices' windows aligned, flat | 10 ps | 8.6 ps at SS, 5.2 ps at FF | `make flat-timing`, top run 16 |
-| spine inside the slices' window, flat | inside | **missed at SS by 6.6 ps (late side)**; inside at FF, 4.9 ps to spare (early side) | `make flat-timing`, top run 16 |
-| slice clock pin latency at SS, flat | 225 ps within 10 ps | 215.0 to 223.5 ps | `make flat-timing`, top run 16 |
-| reset registers | one per slice, one for the spine, each slice's on its branch | 5, each on its own branch | `make reset-tree`, top run 16 |
-| scan ports in the top's shift views | an arc from `core_clk` at each `scan_out`, setup and hold at each `scan_in` | 8 of 8 each, at SS, TT and FF | `make view-arcs`, top run 16 |
-| hold buffers | 10% of cell area | slice 4.0%, top 4.9% | `make hold-share`, top run 16 |
-| SLVT cells | 32% | slice 11.6%, top 11.6% | `make vt-share`, top run 16 |
-| idle standard-cell power | 15% of full load | 5.84% (3.76 of 64.4 mW) | `make idle-power`, top run 16 |
+| top setup at SS and hold, every mode and corner | 0 ps | 0.0 ps (lock-up latches that borrow), +10.4 ps at flops, and +9.0 ps hold | top sign-off, run 17 |
+| top clock-pin slew at TT | 60 ps | 31.2 ps | top sign-off, run 17 |
+| top data slew, every corner | 0.32 ns | 0.2748 ns at SS | top sign-off, run 17 |
+| top IR drop, VDD and VSS | 2.0% | 1.49% and 1.79% | top sign-off, run 17 |
+| top DRC, LVS, equivalence, gate-level simulation | clean | clean | top sign-off, run 17 |
+| insertion, port to any sink, flat | 595 ps | 450.1 ps at SS, 281.6 ps at FF | `make flat-timing`, top run 17 |
+| skew, flat | 100 ps | 59.1 ps at SS, 33.6 ps at FF | `make flat-timing`, top run 17 |
+| each slice's window, flat | 60 ps | 50.5 ps at SS, 28.3 ps at FF | `make flat-timing`, top run 17 |
+| slices' windows aligned, flat | 10 ps | 8.6 ps at SS, 5.2 ps at FF | `make flat-timing`, top run 17 |
+| spine inside the slices' window, flat | inside | inside at SS (416.9 to 447.3 in 391.0 to 450.1 ps) and FF (250.3 to 272.2 in 248.0 to 281.6 ps) | `make flat-timing`, top run 17 |
+| slice clock pin latency at SS, flat | 225 ps within 10 ps | 215.0 to 223.5 ps | `make flat-timing`, top run 17 |
+| reset registers | one per slice, one for the spine, each slice's on its branch | 5, each on its own branch | `make reset-tree`, top run 17 |
+| scan ports in the top's shift views | an arc from `core_clk` at each `scan_out`, setup and hold at each `scan_in` | 8 of 8 each, at SS, TT and FF | `make view-arcs`, top run 17 |
+| hold buffers | 10% of cell area | slice 4.0%, top 4.9% | `make hold-share`, top run 17 |
+| SLVT cells | 32% | slice 11.6%, top 11.6% | `make vt-share`, top run 17 |
+| idle standard-cell power | 15% of full load | 5.84% (3.76 of 64.4 mW) | `make idle-power`, top run 17 |
 | gated clocks in the idle test's quiet window (RTL) | none running | 0 edges on all 7 gated clocks in 2,000 cycles | `make gating` |
 | scan shift through every chain, flat routed netlists | all chains | 8 of 8 at each level | `make scan-shift` |
 | no unknown control output after reset (Icarus, four-state) | none | none | `make reset4` |
@@ -104,10 +96,11 @@ The placed slice's density and congestion maps of run 11 are
 0 global-route overflow, 81 of 1,040 density bins over 70%), and each own
 check has been seen to fail on a broken input (`runs/own-checks-faults.rst`).
 
-All layout figures and own checks come from slice run 11 and top run 16 of
-clean rebuild 4, whose stage inputs are those of commit `7f30614`
-(`runs/clean-04-reset-budget-views.rst`); every own check ran on that
-build. The bench figures come from its sign-off runs.
+All layout figures and own checks come from slice run 11 and top run 17,
+whose stage inputs are those of commit `6daa8c2`
+(`runs/clean-04-reset-budget-views.rst`, `runs/top-17-clock-trim.rst`);
+every own check ran on that build. The bench figures come from its
+sign-off runs.
 Figures that rest on the SRAM models are estimates, because their timing
 views are typical only and their power is the planned 3.0 and 1.0 mW.
 
@@ -117,11 +110,11 @@ views are typical only and their power is the planned 3.0 and 1.0 mW.
   in the scan chains, which borrow up to 140 ps at SS in function mode in
   flat timing (18 of 32 borrow), where the slices' `scan_out` arcs reach
   them after the latch opens. Their outputs feed only scan inputs, which
-  `scan_en` = 0 shuts in function. The worst flop endpoint has +5.2 ps
-  (`u_egress.egr_data[38]` from `egr_ready`, in the sign-off's own slack
-  list), and flat timing reads +0.5 ps at SS inside slice 3, the slice's
-  own margin. The slice pins' latency and the spine's window are measured
-  only by flat timing; the spine misses its window at SS (see Open). The
+  `scan_en` = 0 shuts in function. The worst flop endpoint has +10.4 ps
+  (`u_egress.egr_data[38]` from `egr_ready`, read in a separate session
+  from the sign-off's own database, extraction and SDC), and flat timing
+  reads +0.5 ps at SS inside slice 3, the slice's own margin. The slice
+  pins' latency and the spine's window are measured only by flat timing. The
   signed-off databases are one outcome of a flow that does not always
   repeat: the slice's clock stage varies in a few cells' orientation from
   run to run, and the tree builder was not repeatable at ten threads (three
@@ -131,8 +124,11 @@ views are typical only and their power is the planned 3.0 and 1.0 mW.
   clock stage can move the spine's routed arrivals by a few picoseconds.
 - The spine's clock stage balances on its own placement estimate, which the
   routed tree exceeds by 20 to 33 ps depending on the group, and fits the
-  spine's leaves with whole buffers. Flat timing is the only judge of the
-  result.
+  spine's leaves with whole buffers. The clock trim stage then corrects the
+  groups on the routed top, but only in one direction and in steps of about
+  3 to 4 ps at SS: it can make a group earlier by changing chain buffers
+  from LVT to SLVT, never later. In top run 17 it swapped 13 of the 45
+  chain buffers.
 - The slice's sinks fit the plan's 60 ps window only by an ECO that moves
   leaves and SRAMs with delay buffers and smaller SRAM buffer drives after
   routing (3 delay buffers and 3 resized SRAM buffers in run 11), and the
@@ -146,7 +142,8 @@ views are typical only and their power is the planned 3.0 and 1.0 mW.
   overflow and stop on any violation that the detailed router leaves, since
   on a routed slice the global router sees only the nets it routes again.
 - The top's ECO stage repairs slew and capacitance only, not setup or hold;
-  in top run 16 it found nothing to repair and routed no net. When it
+  in the database of top runs 16 and 17 it found nothing to repair and
+  routed no net. When it
   routes, it first clears the tree builder's double-spacing rules on the
   clock nets (72 in top run 14), since with them the detailed router reads 230 spacing
   violations on a reloaded routed top and then stops (DRT-1231,
