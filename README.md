@@ -38,9 +38,9 @@ stage of the flow; no script or patch outside it is needed. The slice is
 139.266 by 98.850 um (13,766 um2) and the top 321.604 by 208.866 um
 (67,172 um2).
 
-The test command (`bash .ci/run`) passed all 13 steps on commit `d5ac4f7`
-in a fresh clone with an empty HOME, in about 12 minutes; after it only
-documents and run records changed.
+The test command (`bash .ci/run`) passed all 13 steps on commit `8360ece`
+in a fresh clone with an empty HOME, in about 14 minutes; after it only
+this README changed.
 
 Open (no target is missed; these are thin margins and a flow that does
 not repeat):
