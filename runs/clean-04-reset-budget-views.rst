@@ -171,3 +171,14 @@ the routed south pins came about 7 ps earlier than the north ones, so slices
 2 and 3 end at 441.5 and 441.8 ps while their boundary registers end about
 12 ps later. A narrower spine tree, or groups aimed from the routed pins,
 is the fix; neither was tried.
+
+The slice's clock stage, run again
+----------------------------------
+
+Clean rebuild 3 found the slice's clock stage writing databases that
+differ in a few cells' orientation from run to run. Two more runs of the
+stage (``flow/cts.tcl`` as the flow calls it, 10 threads) from slice run
+11's placed database, side by side on the 15-core machine, each took about
+six minutes and wrote the same DEF as run 11's own clock stage, byte for
+byte; each log reads ``Mirrored 9092 instances``, as run 11's does. What
+made the stage differ in clean rebuild 3 was not found.

@@ -50,10 +50,13 @@ not repeat):
   against 248.0 ps). The clock trim stage aims for 2 ps at each corner;
   a group that it cannot fit with every chain buffer in SLVT is left for
   flat timing to fail.
-- A clean rebuild does not repeat the slice: its clock stage writes a
-  database that differs from run to run in a few cells' orientation, and
-  each rebuild then takes its own course (setup at sign-off +13.8 ps in run
-  9, +6.6 in run 10, +0.5 in run 11). Which step varies was not found.
+- A clean rebuild has not always repeated the slice: its clock stage has
+  written databases that differ in a few cells' orientation, and each
+  rebuild then took its own course (setup at sign-off +13.8 ps in run 9,
+  +6.6 in run 10, +0.5 in run 11). Which step varies was not found: two
+  more runs of the stage from run 11's placed database, side by side at
+  10 threads, wrote run 11's database byte for byte
+  (`runs/clean-04-reset-budget-views.rst`).
 - The top's worst flop has +10.4 ps of setup at SS and the slice +0.5 ps,
   and the slice's IR drop on VDD is 0.48% against 0.5%.
 - Slice 2's pin latency is 215.0 ps against the budget's 225 ps within
