@@ -361,6 +361,24 @@ are estimates, because those models have typical timing only.
      - 0
      - 3,674
      - top-17-clock-trim
+   * - slice 12: clean rebuild 5, ``make signoff`` in a fresh clone (commit ``d147f10``)
+     - final, GDS, views, sign-off (pass); every database equal to run 11's
+     - +0.5 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 0
+     - 0
+     - 2,585
+     - clean-05-make-signoff
+   * - top 18: clean rebuild 5 on slice 12 (clock stage differs from run 16's; 11 chain buffers trimmed)
+     - final, GDS, views, sign-off (pass), own checks (flat timing fails slice 2's pin latency by 0.7 ps)
+     - 0.0 (sign-off; +11.0 at flops), +0.5 (flat, in slice 2)
+     - 0
+     - +9.4 (sign-off), +6.4 (flat)
+     - 0
+     - 0
+     - 3,675
+     - clean-05-make-signoff
 
 The main sign-off figures of each level are kept in ``signoff.csv``, which
 ``signoff run --record`` writes and the sign-off's record check compares.

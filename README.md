@@ -20,8 +20,12 @@ design review (`doc/design_review.rst`). Runs and their records are in
 
 ## Status
 
-**Both levels end in SIGNOFF PASS, slice run 11 and top run 17, and every
-own check passes; nothing is listed as pending.** Slice run 11 is that of
+**Not signed off: the latest `make signoff` from a clean checkout (clean
+rebuild 5, commit `d147f10`) ends in SIGNOFF PASS at both levels, but flat
+timing puts slice 2's clock pin 0.7 ps outside the slice budget at SS, a
+miss listed in `signoff/pending` (`runs/clean-05-make-signoff.rst`).** The
+figures below come from slice run 11 and top run 17, which end in SIGNOFF
+PASS with every own check passing. Slice run 11 is that of
 clean rebuild 4 (`runs/clean-04-reset-budget-views.rst`); top run 17 is
 that rebuild's top with the clock trim stage, which sets the spine's delay
 chains against flat timing on the routed top (`runs/top-17-clock-trim.rst`).
@@ -40,27 +44,34 @@ stage of the flow; no script or patch outside it is needed. The slice is
 
 The test command (`bash .ci/run`) passed all 13 steps on commit `8360ece`
 in a fresh clone with an empty HOME, in about 14 minutes; after it only
-this README changed.
+documents, run records and `signoff/pending` changed.
 
-Open (no target is missed; these are thin margins and a flow that does
-not repeat):
+Open:
 
+- Slice 2's clock pin latency, in the clean `make signoff` run: 214.3 ps at
+  SS against the budget's 225 ps within 10 ps (top run 18); top run 17
+  reads 215.0 ps, on the tolerance's edge. The slices' alignment is 9.6 ps
+  against 10 in run 18 and 8.6 ps in run 17. The top's clock stage pads the
+  south pins to the latest pin of its placement estimate, and the routed
+  south pins come 6 to 9 ps earlier than the north ones. A trim of the
+  south pins' buffers to a slower flavour on the routed top, ahead of the
+  spine's trim, is the fix; it was not made.
 - The spine sits 2.8 ps inside the slices' combined window at SS (latest
   447.3 against 450.1 ps) and 2.3 ps inside it at FF (earliest 250.3
   against 248.0 ps). The clock trim stage aims for 2 ps at each corner;
   a group that it cannot fit with every chain buffer in SLVT is left for
   flat timing to fail.
-- A clean rebuild has not always repeated the slice: its clock stage has
+- A clean rebuild does not always repeat. The slice's clock stage has
   written databases that differ in a few cells' orientation, and each
   rebuild then took its own course (setup at sign-off +13.8 ps in run 9,
-  +6.6 in run 10, +0.5 in run 11). Which step varies was not found: two
-  more runs of the stage from run 11's placed database, side by side at
-  10 threads, wrote run 11's database byte for byte
-  (`runs/clean-04-reset-budget-views.rst`).
+  +6.6 in run 10, +0.5 in run 11); in clean rebuild 5 every slice stage
+  wrote run 11's database byte for byte. The top's clock stage, although
+  its tree builder runs on one thread, built a slightly different tree in
+  clean rebuild 5 from a placed database equal to run 16's, so top runs 17
+  and 18 differ (`runs/clean-05-make-signoff.rst`). Which step varies was
+  not found in either.
 - The top's worst flop has +10.4 ps of setup at SS and the slice +0.5 ps,
   and the slice's IR drop on VDD is 0.48% against 0.5%.
-- Slice 2's pin latency is 215.0 ps against the budget's 225 ps within
-  10 ps, on the tolerance's edge.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -84,7 +95,7 @@ not repeat):
 | each slice's window, flat | 60 ps | 50.5 ps at SS, 28.3 ps at FF | `make flat-timing`, top run 17 |
 | slices' windows aligned, flat | 10 ps | 8.6 ps at SS, 5.2 ps at FF | `make flat-timing`, top run 17 |
 | spine inside the slices' window, flat | inside | inside at SS (416.9 to 447.3 in 391.0 to 450.1 ps) and FF (250.3 to 272.2 in 248.0 to 281.6 ps) | `make flat-timing`, top run 17 |
-| slice clock pin latency at SS, flat | 225 ps within 10 ps | 215.0 to 223.5 ps | `make flat-timing`, top run 17 |
+| slice clock pin latency at SS, flat | 225 ps within 10 ps | 215.0 to 223.5 ps; **top run 18 (clean rebuild 5): 214.3 ps at slice 2, missed by 0.7 ps** | `make flat-timing`, top runs 17 and 18 |
 | reset registers | one per slice, one for the spine, each slice's on its branch | 5, each on its own branch | `make reset-tree`, top run 17 |
 | scan ports in the top's shift views | an arc from `core_clk` at each `scan_out`, setup and hold at each `scan_in` | 8 of 8 each, at SS, TT and FF | `make view-arcs`, top run 17 |
 | hold buffers | 10% of cell area | slice 4.0%, top 4.9% | `make hold-share`, top run 17 |
@@ -118,13 +129,13 @@ views are typical only and their power is the planned 3.0 and 1.0 mW.
   from the sign-off's own database, extraction and SDC), and flat timing
   reads +0.5 ps at SS inside slice 3, the slice's own margin. The slice
   pins' latency and the spine's window are measured only by flat timing. The
-  signed-off databases are one outcome of a flow that does not always
-  repeat: the slice's clock stage varies in a few cells' orientation from
-  run to run, and the tree builder was not repeatable at ten threads (three
-  runs of the top's clock stage from one placed database gave 25,821,
-  25,822 and 25,824 cells) and runs on one thread
-  (`runs/top-07-cts-one-thread.rst`). A change anywhere ahead of the top's
-  clock stage can move the spine's routed arrivals by a few picoseconds.
+  databases of runs 11 and 17 are one outcome of a flow that does not
+  always repeat (see Open): the tree builder gave three different trees at
+  ten threads (25,821, 25,822 and 25,824 cells from one placed database,
+  `runs/top-07-cts-one-thread.rst`) and runs on one thread, which narrowed
+  the differences but did not remove them (`runs/clean-05-make-signoff.rst`).
+  A change anywhere ahead of the top's clock stage can move the slice pins'
+  and the spine's routed arrivals by a few picoseconds.
 - The spine's clock stage balances on its own placement estimate, which the
   routed tree exceeds by 20 to 33 ps depending on the group, and fits the
   spine's leaves with whole buffers. The clock trim stage then corrects the
