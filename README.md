@@ -42,9 +42,9 @@ stage of the flow; no script or patch outside it is needed. The slice is
 139.266 by 98.850 um (13,766 um2) and the top 321.604 by 208.866 um
 (67,172 um2).
 
-The test command (`bash .ci/run`) passed all 13 steps on commit `8360ece`
+The test command (`bash .ci/run`) passed all 13 steps on commit `17264ce`
 in a fresh clone with an empty HOME, in about 14 minutes; after it only
-documents, run records and `signoff/pending` changed.
+this README changed.
 
 Open:
 
