@@ -409,11 +409,18 @@ pin, so that a crossing shares most of its clock path and OCV pessimism on
 hold stays small. The rest of the spine, with its three clock gates (job
 table, steering, egress), is tapped from the centre, and every group is
 padded to one common arrival by a chain of BUFx2 delay buffers at its root.
-The routed top is then trimmed against flat timing with the routed slices:
-chain buffers change from LVT to SLVT, on the same footprint and wires, until
-every spine register lands inside the slices' combined window at SS and at
-FF with 2 ps to spare, while setup at the moved registers and hold on the
-paths that they launch keep their guards.
+The clock stage aims the slice pins and the groups from its placement
+estimate, which the routed wires do not follow exactly, so the routed top is
+then trimmed against flat timing with the routed slices. Buffers change
+flavour on the same footprint and wires, so nothing is routed again. First
+the slice pins: the buffers that clock one slice alone change from LVT to RVT
+until its pin lands within 2 ps of the latest pin at SS, while setup out of
+the slice keeps its guard at SS and hold into it at FF. Then the spine: chain
+buffers change from LVT to SLVT, and at FF the leaf buffers of registers
+that come too early change from LVT to RVT, until every spine register lands
+inside the slices' combined window at SS and at FF with 2 ps to spare, while
+setup at the moved registers and hold on the paths into and out of them
+keep their guards.
 
 Each slice has a root clock gate right at its clock pin. Its enable is held
 in ungated flops (the OR of reset active, metadata clear running, any block or

@@ -102,14 +102,17 @@ $(TOP_DIR)/eco_slew.inputs: $(TOP_DIR)/eco_slew_in.spef
 $(eval $(call top_stage,eco_slew,flow/top_eco_slew.tcl,$(TOP_DIR)/route.odb,$(TOP_DIR)/eco_slew_in.spef $(TOP_FLOW_SDC) $(TOP_SDC) $(TOP_SLICE_VIEWS),SPEF=$(TOP_DIR)/eco_slew_in.spef SLEW_MARGIN=0))
 
 # CLOCK TRIM
-# The spine's register groups are aimed by the clock stage from its placement
-# estimate. On the routed top, flat timing with the routed slices chooses
-# which BUFx2 of the spine's delay chains change from LVT to SLVT, so that
-# every group lands inside the slices' window at SS and FF with
+# The slice pins and the spine's register groups are aimed by the clock stage
+# from its placement estimate. On the routed top, flat timing with the routed
+# slices chooses which clock buffers change flavour: the buffers of each slice
+# pin's own branch from LVT to RVT until the pin lands within
+# PIN_TOLERANCE_PS of the latest pin, the BUFx2 of the spine's delay chains
+# from LVT to SLVT and the leaf buffers of early spine registers from LVT to
+# RVT until every group lands inside the slices' window at SS and FF with
 # TRIM_MARGIN_PS to spare: the choice at SS, its check at FF
 # (flow/top_clock_trim_sta.tcl). The swap keeps footprint and pin shapes, so
 # nothing is routed again (flow/top_clock_trim.tcl).
-TRIM_SETTINGS := TRIM_MARGIN_PS=2 SETUP_GUARD_PS=20 HOLD_GUARD_PS=4
+TRIM_SETTINGS := TRIM_MARGIN_PS=2 SETUP_GUARD_PS=20 HOLD_GUARD_PS=4 PIN_TOLERANCE_PS=2 SS_PER_FF=3
 TRIM_FLAT := SLICE_NETLIST=$(SLICE_FINAL_NETLIST) SLICE_SPEF=$(SLICE_DIR)/final.spef \
   TOP_NETLIST=$(TOP_DIR)/trim_in.v TOP_SPEF=$(TOP_DIR)/trim_in.spef SDC=$(TOP_SDC) $(TRIM_SETTINGS)
 
@@ -126,10 +129,10 @@ $(TOP_DIR)/trim_swaps.inputs: $(TOP_DIR)/trim_in.spef $(SLICE_FINAL_NETLIST) FOR
 
 $(TOP_DIR)/trim_swaps.txt: $(TOP_DIR)/trim_swaps.inputs
 	@echo "top clock trim: flat timing at SS, then FF"
-	@$(TRIM_FLAT) CORNER=ss LIBS="$(LIBS_SLOW)" SWAPS_OUT=$(TOP_DIR)/trim_swaps_ss.txt REPORT=$(TOP_DIR)/reports/trim_ss.txt \
+	@$(TRIM_FLAT) CORNER=ss LIBS="$(LIBS_SLOW)" SWAPS_OUT=$(TOP_DIR)/trim_swaps_ss.txt LEAVES_OUT=$(TOP_DIR)/trim_leaves_ss.txt REPORT=$(TOP_DIR)/reports/trim_ss.txt \
 	  sta -no_init -no_splash -threads $(THREADS) -exit flow/top_clock_trim_sta.tcl > $(TOP_DIR)/logs/trim_ss.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/trim_ss.log; exit 1; }
-	@$(TRIM_FLAT) CORNER=ff LIBS="$(LIBS_FAST)" SWAPS_IN=$(TOP_DIR)/trim_swaps_ss.txt SWAPS_OUT=$@ REPORT=$(TOP_DIR)/reports/trim_ff.txt \
+	@$(TRIM_FLAT) CORNER=ff LIBS="$(LIBS_FAST)" SWAPS_IN=$(TOP_DIR)/trim_swaps_ss.txt LEAVES_IN=$(TOP_DIR)/trim_leaves_ss.txt SWAPS_OUT=$@ REPORT=$(TOP_DIR)/reports/trim_ff.txt \
 	  sta -no_init -no_splash -threads $(THREADS) -exit flow/top_clock_trim_sta.tcl > $(TOP_DIR)/logs/trim_ff.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/trim_ff.log; exit 1; }
 	@cat $(TOP_DIR)/reports/trim_ss.txt $(TOP_DIR)/reports/trim_ff.txt
