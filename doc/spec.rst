@@ -472,8 +472,8 @@ it (input and output delays of 300 ps at the slice) and assumes a source
 latency of 225 ps at the slice's clock pin, which each placed pin meets
 within 10 ps at SS. The same budget holds in all four placed positions,
 because the mirrored slices show the same pins to the spine at the same
-heights, and the H tree's arms are equal and each pin is padded to the
-latest one.
+heights, the H tree's arms are equal, and each pin is padded to the latest
+one by the clock stage and trimmed to within 2 ps of it on the routed top.
 
 Floorplan
 ---------

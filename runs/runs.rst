@@ -379,6 +379,15 @@ are estimates, because those models have typical timing only.
      - 0
      - 3,675
      - clean-05-make-signoff
+   * - top 19: top 17's routed database with the slice pins trimmed (2 branch buffers and 1 leaf buffer to RVT, 13 chain buffers to SLVT)
+     - final, GDS, views, sign-off (pass), flat timing (pass), own checks (pass)
+     - 0.0 (sign-off; +10.2 at flops), +0.5 (flat, in slice 0)
+     - 0
+     - +9.0 (sign-off), +6.4 (flat)
+     - 0
+     - 0
+     - 3,674
+     - top-19-pin-trim
 
 The main sign-off figures of each level are kept in ``signoff.csv``, which
 ``signoff run --record`` writes and the sign-off's record check compares.

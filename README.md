@@ -21,9 +21,13 @@ design review (`doc/design_review.rst`). Runs and their records are in
 ## Status
 
 **Not signed off: the latest `make signoff` from a clean checkout (clean
-rebuild 5, commit `d147f10`) ends in SIGNOFF PASS at both levels, but flat
-timing puts slice 2's clock pin 0.7 ps outside the slice budget at SS, a
-miss listed in `signoff/pending` (`runs/clean-05-make-signoff.rst`).** The
+rebuild 5, commit `d147f10`) put slice 2's clock pin 0.7 ps outside the
+slice budget at SS (`runs/clean-05-make-signoff.rst`). Since commit
+`b681604` the top's clock trim stage aims the slice pins from the routed
+top; on top run 17's routed database (top run 19) the four pins land at
+221.2 to 223.5 ps, flat timing passes at SS and FF, and the top's sign-off
+and every own check pass (`runs/top-19-pin-trim.rst`). No `make signoff`
+from a clean checkout of that flow has been run yet.** The
 figures below come from slice run 11 and top run 17, which end in SIGNOFF
 PASS with every own check passing. Slice run 11 is that of
 clean rebuild 4 (`runs/clean-04-reset-budget-views.rst`); top run 17 is
@@ -48,14 +52,8 @@ this README changed.
 
 Open:
 
-- Slice 2's clock pin latency, in the clean `make signoff` run: 214.3 ps at
-  SS against the budget's 225 ps within 10 ps (top run 18); top run 17
-  reads 215.0 ps, on the tolerance's edge. The slices' alignment is 9.6 ps
-  against 10 in run 18 and 8.6 ps in run 17. The top's clock stage pads the
-  south pins to the latest pin of its placement estimate, and the routed
-  south pins come 6 to 9 ps earlier than the north ones. A trim of the
-  south pins' buffers to a slower flavour on the routed top, ahead of the
-  spine's trim, is the fix; it was not made.
+- A `make signoff` from a clean checkout of the flow of commit `b681604`,
+  whose clock trim stage aims the slice pins from the routed top.
 - The spine sits 2.8 ps inside the slices' combined window at SS (latest
   447.3 against 450.1 ps) and 2.3 ps inside it at FF (earliest 250.3
   against 248.0 ps). The clock trim stage aims for 2 ps at each corner;
