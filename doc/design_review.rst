@@ -85,9 +85,10 @@ four rows come from a second reading of the plan against the RTL as built.
        slices aligned within 10 ps, spine inside their window.
      - Flat insertion and skew report per slice and per SRAM group at both
        corners (``make flat-timing``), which also judges the three windows,
-       and a clock trim stage on the routed top that sets the spine's delay
-       chains against flat timing. All three pass at SS and FF in top run 17
-       (``runs/top-17-clock-trim``).
+       and a clock trim stage on the routed top that aims the slice pins
+       and sets the spine's delay chains and early leaves against flat
+       timing. All three pass at SS and FF in top run 20, the ``make
+       signoff`` of a clean checkout (``runs/clean-06-make-signoff``).
    * - At about 1.8 W/mm2 with 50 um bumps the top's grid alone could drop
        more than the 1.5% it was given.
      - moderate

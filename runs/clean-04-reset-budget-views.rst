@@ -113,8 +113,8 @@ The clock ECO took the finer step of commit ``09670e9`` on three SRAMs::
 Round 4 read +7.4 ps on its own estimate and the routed slice came to
 +0.5 ps. ``signoff run signoff/rde_slice.toml --record`` ends in SIGNOFF PASS
 with 28 checks, and again without ``--record`` with 29, its record check
-among them: setup +0.465 ps at SS, hold +6.4 ps, IR drop 0.48% on VDD and
-0.37% on VSS (limit 0.5%), cell area 2,585.4 um2, wire 145,330 um. The
+among them: setup +0.465 ps at SS, hold +6.4 ps, IR drop 0.37% on VDD and
+0.48% on VSS (limit 0.5%), cell area 2,585.4 um2, wire 145,330 um. The
 slice's clock window is 50.5 ps (flops 224.4 to 255.8 ps, mean 242.1;
 SRAMs 205.2 to 216.4 ps; ``make slice-window``), utilization 54.46%.
 

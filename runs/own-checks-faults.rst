@@ -3,8 +3,11 @@ Own checks on bad inputs
 
 Each of the project's own checks was run once on a deliberately broken input
 by ``make faults`` (``scripts/faults/run_faults.sh``), on the databases and
-netlists of slice run 11 and top run 17 (the stage inputs of commit
-``6daa8c2``).
+netlists of slice run 11 and top run 19, which equal those of slice run 13
+and top run 20 (``make signoff`` of commit ``167277f``) byte for byte.
+A first run on top run 19 while ``signoff/pending`` still listed
+``flat_slice_pin_latency`` missed that case, since flat timing prints a
+listed check's miss as OPEN; with the row gone it was caught.
 A case passes only when the check fails and prints the expected miss. All
 eighteen were caught::
 

@@ -388,6 +388,24 @@ are estimates, because those models have typical timing only.
      - 0
      - 3,674
      - top-19-pin-trim
+   * - slice 13: clean rebuild 6, ``make signoff`` in a fresh clone (commit ``167277f``)
+     - final, GDS, views, sign-off (pass); every database equal to run 11's
+     - +0.5 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 0
+     - 0
+     - 2,585
+     - clean-06-make-signoff
+   * - top 20: clean rebuild 6 on slice 13 (clock stage differs from runs 16 and 18; from global route on equal to runs 16 and 19)
+     - final, GDS, views, sign-off (pass), flat timing (pass), own checks (pass)
+     - 0.0 (sign-off; +10.2 at flops), +0.5 (flat, in slice 0)
+     - 0
+     - +9.0 (sign-off), +6.4 (flat)
+     - 0
+     - 0
+     - 3,674
+     - clean-06-make-signoff
 
 The main sign-off figures of each level are kept in ``signoff.csv``, which
 ``signoff run --record`` writes and the sign-off's record check compares.

@@ -20,56 +20,49 @@ design review (`doc/design_review.rst`). Runs and their records are in
 
 ## Status
 
-**Not signed off: the latest `make signoff` from a clean checkout (clean
-rebuild 5, commit `d147f10`) put slice 2's clock pin 0.7 ps outside the
-slice budget at SS (`runs/clean-05-make-signoff.rst`). Since commit
-`b681604` the top's clock trim stage aims the slice pins from the routed
-top; on top run 17's routed database (top run 19) the four pins land at
-221.2 to 223.5 ps, flat timing passes at SS and FF, and the top's sign-off
-and every own check pass (`runs/top-19-pin-trim.rst`). No `make signoff`
-from a clean checkout of that flow has been run yet.** The
-figures below come from slice run 11 and top run 17, which end in SIGNOFF
-PASS with every own check passing. Slice run 11 is that of
-clean rebuild 4 (`runs/clean-04-reset-budget-views.rst`); top run 17 is
-that rebuild's top with the clock trim stage, which sets the spine's delay
-chains against flat timing on the routed top (`runs/top-17-clock-trim.rst`).
-The stage inputs of both are those of commit `6daa8c2`.
-`signoff run signoff/rde_slice.toml --record` ends in SIGNOFF PASS with 28
-checks and again without `--record` with 29, its record check among them;
-`signoff run signoff/rde_top.toml --record` ends in SIGNOFF PASS with 29 and
-again without `--record` with 30 (verdict lines in
-`runs/signoff-rde_slice.txt` and `runs/signoff-rde_top.txt`). `make faults`
-catches 18 of 18 on this build (`runs/own-checks-faults.rst`). The RTL is
-that of the freeze at commit `4a68b73` with one later change, in
-`rtl/top/rde_reset.sv` (`runs/rtl-freeze.rst`). Every ECO of the build is a
-stage of the flow; no script or patch outside it is needed. The slice is
-139.266 by 98.850 um (13,766 um2) and the top 321.604 by 208.866 um
-(67,172 um2).
+**Signed off: `make signoff` from a clean checkout of commit `167277f`
+(clean rebuild 6: slice run 13, top run 20) ends without error: SIGNOFF PASS
+at both levels, their record checks included, and every own check passes
+(`runs/clean-06-make-signoff.rst`).** Nothing is pending: `signoff/pending`
+is absent. The figures below come from that run. `signoff run
+signoff/rde_slice.toml` ends in SIGNOFF PASS with 29 checks and `signoff run
+signoff/rde_top.toml` with 30, each with its record check against
+`runs/signoff.csv`, which holds the figures of slice run 11 and top run 17
+(verdict lines in `runs/signoff-rde_slice.txt` and
+`runs/signoff-rde_top.txt`). Slice run 13 wrote slice run 11's databases
+byte for byte; top run 20's global route equals top run 16's, and from there
+on it wrote the databases of top run 19, which is top run 17's routed top
+with the present clock trim (`runs/top-19-pin-trim.rst`). `make faults`
+catches 18 of 18 on the same layout (top run 19,
+`runs/own-checks-faults.rst`). The RTL is that of the freeze at commit
+`4a68b73` with one later change, in `rtl/top/rde_reset.sv`
+(`runs/rtl-freeze.rst`). Every ECO of the build is a stage of the flow; no
+script or patch outside it is needed. The slice is 139.266 by 98.850 um
+(13,766 um2) and the top 321.604 by 208.866 um (67,172 um2).
 
-The test command (`bash .ci/run`) passed all 13 steps on commit `17264ce`
-in a fresh clone with an empty HOME, in about 14 minutes; after it only
-this README changed.
+The test command (`bash .ci/run`) passed all 13 steps on commit `167277f`
+in a fresh clone with an empty HOME; after it only documents and run
+records changed.
 
 Open:
 
-- A `make signoff` from a clean checkout of the flow of commit `b681604`,
-  whose clock trim stage aims the slice pins from the routed top.
 - The spine sits 2.8 ps inside the slices' combined window at SS (latest
-  447.3 against 450.1 ps) and 2.3 ps inside it at FF (earliest 250.3
-  against 248.0 ps). The clock trim stage aims for 2 ps at each corner;
-  a group that it cannot fit with every chain buffer in SLVT is left for
-  flat timing to fail.
+  447.3 against 450.1 ps) and 2.7 ps inside it at FF (earliest 253.0
+  against 250.3 ps). The clock trim stage aims for 2 ps at each corner;
+  a group that it cannot fit by flavour swaps is left for flat timing to
+  fail.
 - A clean rebuild does not always repeat. The slice's clock stage has
   written databases that differ in a few cells' orientation, and each
   rebuild then took its own course (setup at sign-off +13.8 ps in run 9,
-  +6.6 in run 10, +0.5 in run 11); in clean rebuild 5 every slice stage
-  wrote run 11's database byte for byte. The top's clock stage, although
-  its tree builder runs on one thread, built a slightly different tree in
-  clean rebuild 5 from a placed database equal to run 16's, so top runs 17
-  and 18 differ (`runs/clean-05-make-signoff.rst`). Which step varies was
-  not found in either.
-- The top's worst flop has +10.4 ps of setup at SS and the slice +0.5 ps,
-  and the slice's IR drop on VDD is 0.48% against 0.5%.
+  +6.6 in run 10, +0.5 in run 11); in clean rebuilds 5 and 6 every slice
+  stage wrote run 11's database byte for byte. The top's clock stage,
+  although its tree builder runs on one thread, wrote three different
+  databases from one placed database in top runs 16, 18 and 20; those of
+  runs 16 and 20 routed to the same database, that of run 18 to another
+  (`runs/clean-05-make-signoff.rst`, `runs/clean-06-make-signoff.rst`).
+  Which step varies was not found.
+- The top's worst flop has +10.2 ps of setup at SS and the slice +0.5 ps,
+  and the slice's IR drop on VSS is 0.48% against 0.5%.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -77,40 +70,39 @@ Open:
 | lanes per slice | 8 to 16 | 16 | bench |
 | ingress to egress latency | 20 cycles | 17 | bench `+test=latency` |
 | slice port to write-back of both halves | 8 cycles | 5, with the rows as the bit map gives them | `make wb-latency` |
-| slice setup at SS, 5% OCV | 0 ps | +0.5 ps | slice sign-off, run 11 |
-| slice hold, every mode and corner | 0 ps | +6.4 ps at FF | slice sign-off, run 11 |
-| slice IR drop, VDD and VSS | 0.5% | 0.48% and 0.37% | slice sign-off, run 11 |
-| slice clock window, all sinks | 60 ps | 50.5 ps (SRAMs 205 to 216 ps, flops 224 to 256 ps from the slice's clock pin, SS) | `make slice-window`, run 11 |
-| slice utilization at placement | 54% | 54.5% | `make check-floorplan`, run 11 |
-| slice region density at placement | 70% | channels 49.5 to 50.3%, control band 59.1%, east column 55.8% | `make check-floorplan`, run 11 |
-| top setup at SS and hold, every mode and corner | 0 ps | 0.0 ps (lock-up latches that borrow), +10.4 ps at flops, and +9.0 ps hold | top sign-off, run 17 |
-| top clock-pin slew at TT | 60 ps | 31.2 ps | top sign-off, run 17 |
-| top data slew, every corner | 0.32 ns | 0.2748 ns at SS | top sign-off, run 17 |
-| top IR drop, VDD and VSS | 2.0% | 1.49% and 1.79% | top sign-off, run 17 |
-| top DRC, LVS, equivalence, gate-level simulation | clean | clean | top sign-off, run 17 |
-| insertion, port to any sink, flat | 595 ps | 450.1 ps at SS, 281.6 ps at FF | `make flat-timing`, top run 17 |
-| skew, flat | 100 ps | 59.1 ps at SS, 33.6 ps at FF | `make flat-timing`, top run 17 |
-| each slice's window, flat | 60 ps | 50.5 ps at SS, 28.3 ps at FF | `make flat-timing`, top run 17 |
-| slices' windows aligned, flat | 10 ps | 8.6 ps at SS, 5.2 ps at FF | `make flat-timing`, top run 17 |
-| spine inside the slices' window, flat | inside | inside at SS (416.9 to 447.3 in 391.0 to 450.1 ps) and FF (250.3 to 272.2 in 248.0 to 281.6 ps) | `make flat-timing`, top run 17 |
-| slice clock pin latency at SS, flat | 225 ps within 10 ps | 215.0 to 223.5 ps; **top run 18 (clean rebuild 5): 214.3 ps at slice 2, missed by 0.7 ps** | `make flat-timing`, top runs 17 and 18 |
-| reset registers | one per slice, one for the spine, each slice's on its branch | 5, each on its own branch | `make reset-tree`, top run 17 |
-| scan ports in the top's shift views | an arc from `core_clk` at each `scan_out`, setup and hold at each `scan_in` | 8 of 8 each, at SS, TT and FF | `make view-arcs`, top run 17 |
-| hold buffers | 10% of cell area | slice 4.0%, top 4.9% | `make hold-share`, top run 17 |
-| SLVT cells | 32% | slice 11.6%, top 11.6% | `make vt-share`, top run 17 |
-| idle standard-cell power | 15% of full load | 5.84% (3.76 of 64.4 mW) | `make idle-power`, top run 17 |
+| slice setup at SS, 5% OCV | 0 ps | +0.5 ps | slice sign-off, run 13 |
+| slice hold, every mode and corner | 0 ps | +6.4 ps at FF | slice sign-off, run 13 |
+| slice IR drop, VDD and VSS | 0.5% | 0.37% and 0.48% | slice sign-off, run 13 |
+| slice clock window, all sinks | 60 ps | 50.5 ps (SRAMs 205 to 216 ps, flops 224 to 256 ps from the slice's clock pin, SS) | `make slice-window`, run 13 |
+| slice utilization at placement | 54% | 54.5% | `make check-floorplan`, run 13 |
+| slice region density at placement | 70% | channels 49.5 to 50.3%, control band 59.1%, east column 55.8% | `make check-floorplan`, run 13 |
+| top setup at SS and hold, every mode and corner | 0 ps | 0.0 ps (lock-up latches that borrow), +10.2 ps at flops, and +9.0 ps hold | top sign-off, run 20 |
+| top clock-pin slew at TT | 60 ps | 31.2 ps | top sign-off, run 20 |
+| top data slew, every corner | 0.32 ns | 0.2748 ns at SS | top sign-off, run 20 |
+| top IR drop, VDD and VSS | 2.0% | 1.49% and 1.79% | top sign-off, run 20 |
+| top DRC, LVS, equivalence, gate-level simulation | clean | clean | top sign-off, run 20 |
+| insertion, port to any sink, flat | 595 ps | 450.1 ps at SS, 281.6 ps at FF | `make flat-timing`, top run 20 |
+| skew, flat | 100 ps | 52.9 ps at SS, 31.3 ps at FF | `make flat-timing`, top run 20 |
+| each slice's window, flat | 60 ps | 50.5 ps at SS, 28.3 ps at FF | `make flat-timing`, top run 20 |
+| slices' windows aligned, flat | 10 ps | 2.4 ps at SS, 2.9 ps at FF | `make flat-timing`, top run 20 |
+| spine inside the slices' window, flat | inside | inside at SS (422.1 to 447.3 in 397.2 to 450.1 ps) and FF (253.0 to 272.2 in 250.3 to 281.6 ps) | `make flat-timing`, top run 20 |
+| slice clock pin latency at SS, flat | 225 ps within 10 ps | 221.2 to 223.5 ps | `make flat-timing`, top run 20 |
+| reset registers | one per slice, one for the spine, each slice's on its branch | 5, each on its own branch | `make reset-tree`, top run 20 |
+| scan ports in the top's shift views | an arc from `core_clk` at each `scan_out`, setup and hold at each `scan_in` | 8 of 8 each, at SS, TT and FF | `make view-arcs`, top run 20 |
+| hold buffers | 10% of cell area | slice 4.0%, top 4.9% | `make hold-share`, top run 20 |
+| SLVT cells | 32% | slice 11.6%, top 11.6% | `make vt-share`, top run 20 |
+| idle standard-cell power | 15% of full load | 5.84% (3.76 of 64.4 mW) | `make idle-power`, top run 20 |
 | gated clocks in the idle test's quiet window (RTL) | none running | 0 edges on all 7 gated clocks in 2,000 cycles | `make gating` |
 | scan shift through every chain, flat routed netlists | all chains | 8 of 8 at each level | `make scan-shift` |
 | no unknown control output after reset (Icarus, four-state) | none | none | `make reset4` |
 
-The placed slice's density and congestion maps of run 11 are
+The placed slice's density and congestion maps of run 11 (the same placement as run 13) are
 `runs/rde_slice_density.png` and `runs/rde_slice_congestion.png` (`make maps`;
 0 global-route overflow, 81 of 1,040 density bins over 70%), and each own
 check has been seen to fail on a broken input (`runs/own-checks-faults.rst`).
 
-All layout figures and own checks come from slice run 11 and top run 17,
-whose stage inputs are those of commit `6daa8c2`
-(`runs/clean-04-reset-budget-views.rst`, `runs/top-17-clock-trim.rst`);
+All layout figures and own checks come from slice run 13 and top run 20,
+the `make signoff` of commit `167277f` (`runs/clean-06-make-signoff.rst`);
 every own check ran on that build. The bench figures come from its
 sign-off runs.
 Figures that rest on the SRAM models are estimates, because their timing
@@ -122,25 +114,29 @@ views are typical only and their power is the planned 3.0 and 1.0 mW.
   in the scan chains, which borrow up to 140 ps at SS in function mode in
   flat timing (18 of 32 borrow), where the slices' `scan_out` arcs reach
   them after the latch opens. Their outputs feed only scan inputs, which
-  `scan_en` = 0 shuts in function. The worst flop endpoint has +10.4 ps
+  `scan_en` = 0 shuts in function. The worst flop endpoint has +10.2 ps
   (`u_egress.egr_data[38]` from `egr_ready`, read in a separate session
   from the sign-off's own database, extraction and SDC), and flat timing
-  reads +0.5 ps at SS inside slice 3, the slice's own margin. The slice
+  reads +0.5 ps at SS inside slice 0, the slice's own margin. The slice
   pins' latency and the spine's window are measured only by flat timing. The
-  databases of runs 11 and 17 are one outcome of a flow that does not
+  databases of runs 13 and 20 are one outcome of a flow that does not
   always repeat (see Open): the tree builder gave three different trees at
   ten threads (25,821, 25,822 and 25,824 cells from one placed database,
   `runs/top-07-cts-one-thread.rst`) and runs on one thread, which narrowed
   the differences but did not remove them (`runs/clean-05-make-signoff.rst`).
   A change anywhere ahead of the top's clock stage can move the slice pins'
   and the spine's routed arrivals by a few picoseconds.
-- The spine's clock stage balances on its own placement estimate, which the
-  routed tree exceeds by 20 to 33 ps depending on the group, and fits the
-  spine's leaves with whole buffers. The clock trim stage then corrects the
-  groups on the routed top, but only in one direction and in steps of about
-  3 to 4 ps at SS: it can make a group earlier by changing chain buffers
-  from LVT to SLVT, never later. In top run 17 it swapped 13 of the 45
-  chain buffers.
+- The top's clock stage balances the slice pins and the spine on its own
+  placement estimate, which the routed tree does not follow: the south
+  pins arrive 6 to 9 ps before the north ones and the spine's groups 20 to
+  33 ps later than estimated, and it fits the spine's leaves with whole
+  buffers. The clock trim stage corrects this on the routed top by flavour
+  swaps alone, in steps of about 6 ps at a slice pin and 3 to 4 ps on a
+  spine chain at SS: it can make a slice pin later (never earlier, since
+  the latest pin is its aim), a group earlier and an early leaf later. A
+  pin or group that the swaps cannot reach is left for flat timing to
+  fail. In top run 20 it changed 2 branch buffers and 1 leaf buffer to
+  RVT and 13 of the 45 chain buffers to SLVT.
 - The slice's sinks fit the plan's 60 ps window only by an ECO that moves
   leaves and SRAMs with delay buffers and smaller SRAM buffer drives after
   routing (3 delay buffers and 3 resized SRAM buffers in run 11), and the
@@ -154,7 +150,7 @@ views are typical only and their power is the planned 3.0 and 1.0 mW.
   overflow and stop on any violation that the detailed router leaves, since
   on a routed slice the global router sees only the nets it routes again.
 - The top's ECO stage repairs slew and capacitance only, not setup or hold;
-  in the database of top runs 16 and 17 it found nothing to repair and
+  in the database of top runs 16, 17, 19 and 20 it found nothing to repair and
   routed no net. When it
   routes, it first clears the tree builder's double-spacing rules on the
   clock nets (72 in top run 14), since with them the detailed router reads 230 spacing
